@@ -18,15 +18,27 @@ set scan_chains  8
 set place_density    0.62
 set signal_layers    Metal2-Metal5
 
+# Design repair works to half the Liberty slew limit and 80% of its
+# capacitance limit. At the full limit (2.51 ns at the slow corner) a
+# drive-1 gate on a 130 fF wire took 1.5 to 2.9 ns a stage in the first
+# routed pass, and repair_timing left such stages alone.
+set repair_slew_margin 50
+set repair_cap_margin  20
+
 # ------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------
 
-set clock_buffers    {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# The root stays a buf_16. With buf_16 in the list and a buffer every
+# 100 um, the first pass's trees took 170,655 um2 of buf_16 in chains of
+# single-fanout stages; buf_4 and buf_8 with 200 um between buffers
+# took 117,669 um2 and lowered the median insertion delay from 3.69 to
+# 3.39 ns on the same placement.
+set clock_buffers    {sg13g2_buf_4 sg13g2_buf_8}
 set clock_root       sg13g2_buf_16
 set cluster_size     8
 set cluster_diameter 60
-set buffer_distance  100
+set buffer_distance  200
 set sram_tap_buffer  sg13g2_buf_8
 set hold_margin      0.05
 set setup_margin     0.0

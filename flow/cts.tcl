@@ -138,6 +138,7 @@ report_clock_skew > $reports/cts_skew.txt
 report_worst_slack -max -digits 3 > $reports/cts_before_repair.txt
 report_worst_slack -min -digits 3 >> $reports/cts_before_repair.txt
 
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin -max_utilization 80
 repair_timing -hold -hold_margin $hold_margin -max_utilization 80
 detailed_placement

@@ -38,7 +38,7 @@ report_worst_slack -min -digits 3 >> $reports/grt_before_repair.txt
 report_tns -digits 3 >> $reports/grt_before_repair.txt
 
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin -max_utilization 85
 repair_timing -hold -hold_margin $hold_margin -max_utilization 85
 detailed_placement

@@ -24,7 +24,7 @@ estimate_parasitics -placement
 # the net gets its buffer tree, and held again afterwards.
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 set_placement_padding -global -left 1 -right 1
