@@ -40,6 +40,8 @@ $(BUILD)/cts.inputs:       $(BUILD)/3_place.odb flow/cts.tcl flow/settings.tcl f
 $(BUILD)/shift.inputs:     $(BUILD)/4_1_cts.odb flow/hold.tcl flow/settings.tcl flow/backend.tcl $(SDC)
 $(BUILD)/capture.inputs:   $(BUILD)/4_2_shift.odb flow/hold.tcl flow/settings.tcl flow/backend.tcl $(SDC)
 $(BUILD)/mbist.inputs:     $(BUILD)/4_3_capture.odb flow/hold.tcl flow/settings.tcl flow/backend.tcl $(SDC)
+$(BUILD)/func_slow.inputs: $(BUILD)/4_4_mbist.odb flow/hold.tcl flow/settings.tcl flow/backend.tcl $(SDC)
+$(BUILD)/func_fast.inputs: $(BUILD)/4_5_func_slow.odb flow/hold.tcl flow/settings.tcl flow/backend.tcl $(SDC)
 $(BUILD)/grt.inputs:       $(BUILD)/4_cts.odb flow/grt.tcl flow/settings.tcl flow/backend.tcl $(SDC)
 $(BUILD)/route.inputs:     $(BUILD)/5_1_grt.odb flow/route.tcl flow/settings.tcl flow/backend.tcl
 $(BUILD)/final.inputs:     $(BUILD)/5_2_route.odb flow/finish.tcl flow/settings.tcl flow/backend.tcl
@@ -77,8 +79,16 @@ $(BUILD)/4_2_shift.odb: $(BUILD)/shift.inputs
 $(BUILD)/4_3_capture.odb: $(BUILD)/capture.inputs
 	MODE=capture INPUT=$(BUILD)/4_2_shift.odb OUTPUT=$@ $(OPENROAD) -log $(BUILD)/4_3_capture.log flow/hold.tcl
 
-$(BUILD)/4_cts.odb: $(BUILD)/mbist.inputs
+$(BUILD)/4_4_mbist.odb: $(BUILD)/mbist.inputs
 	MODE=mbist INPUT=$(BUILD)/4_3_capture.odb OUTPUT=$@ $(OPENROAD) -log $(BUILD)/4_4_mbist.log flow/hold.tcl
+
+# Functional hold one corner a session, so that the forwarded ULPI
+# clocks and the SRAM taps are timed with that corner's own latency
+$(BUILD)/4_5_func_slow.odb: $(BUILD)/func_slow.inputs
+	MODE=func CORNER=slow INPUT=$(BUILD)/4_4_mbist.odb OUTPUT=$@ $(OPENROAD) -log $(BUILD)/4_5_func_slow.log flow/hold.tcl
+
+$(BUILD)/4_cts.odb: $(BUILD)/func_fast.inputs
+	MODE=func CORNER=fast INPUT=$(BUILD)/4_5_func_slow.odb OUTPUT=$@ $(OPENROAD) -log $(BUILD)/4_6_func_fast.log flow/hold.tcl
 
 $(BUILD)/5_1_grt.odb: $(BUILD)/grt.inputs
 	$(OPENROAD) -log $(BUILD)/5_1_grt.log flow/grt.tcl

@@ -9,7 +9,7 @@ set forwarded    {ulpi_a_clk ulpi_b_clk ulpi_d_clk}
 set data_inputs  {}
 foreach port $signal_inputs {
   set name [get_full_name $port]
-  if {$name ni $clock_pads && $name ni $test_pads && !($::naxos_mode eq "shift" && $name eq "rst_n")} {
+  if {$name ni $clock_pads && $name ni $test_pads && !($::naxos_mode in {capture shift} && $name eq "rst_n")} {
     lappend data_inputs $port
   }
 }
@@ -25,11 +25,10 @@ foreach port $signal_outputs {
 # ------------------------------------------------------------------
 
 if {$::naxos_mode eq "capture"} {
-  set outside [at_mean_arrival core_clk]
-  set_input_delay  {*}$outside -max 8.0 $data_inputs
-  set_input_delay  {*}$outside -min 0.0 $data_inputs
-  set_output_delay {*}$outside -max 9.0 $data_outputs
-  set_output_delay {*}$outside -min 0.0 $data_outputs
+  set_input_delay  -clock core_clk -max 8.0 $data_inputs
+  set_input_delay  -clock core_clk -min 0.0 $data_inputs
+  set_output_delay -clock core_clk -max 9.0 $data_outputs
+  set_output_delay -clock core_clk -min 0.0 $data_outputs
 }
 
 # ------------------------------------------------------------------
@@ -74,22 +73,30 @@ proc naxos_group_clocks {port direction} {
   return [lsort $clocks]
 }
 
+# A pad that meets no group register is timed against shift_clk.
+
 if {$::naxos_mode eq "shift"} {
   foreach port $data_inputs {
+    set clocks [naxos_group_clocks $port forward]
+    if {![llength $clocks]} {
+      set clocks shift_clk
+    }
     set delay {}
-    foreach clock [naxos_group_clocks $port forward] {
-      set outside [at_mean_arrival $clock]
-      set_input_delay {*}$outside -max 16.0 {*}$delay $port
-      set_input_delay {*}$outside -min 0.0 -add_delay $port
+    foreach clock $clocks {
+      set_input_delay -clock $clock -max 16.0 {*}$delay $port
+      set_input_delay -clock $clock -min 0.0 -add_delay $port
       set delay -add_delay
     }
   }
   foreach port $data_outputs {
+    set clocks [naxos_group_clocks $port backward]
+    if {![llength $clocks]} {
+      set clocks shift_clk
+    }
     set delay {}
-    foreach clock [naxos_group_clocks $port backward] {
-      set outside [at_mean_arrival $clock]
-      set_output_delay {*}$outside -max 18.0 {*}$delay $port
-      set_output_delay {*}$outside -min 0.0 -add_delay $port
+    foreach clock $clocks {
+      set_output_delay -clock $clock -max 18.0 {*}$delay $port
+      set_output_delay -clock $clock -min 0.0 -add_delay $port
       set delay -add_delay
     }
   }
@@ -98,19 +105,26 @@ if {$::naxos_mode eq "shift"} {
 # ------------------------------------------------------------------
 # Scan data outside shift
 # ------------------------------------------------------------------
-# In func, mbist and capture the scan enable (test_mode AND scan_en) is
-# held at 0 by the case analysis of test.sdc, so no scan flop selects
-# SCD. This is the proof of the false path: every SCE pin is driven by
-# the one scan enable gate, whose inputs are the two case-analysed pads,
-# and report_disabled_edges lists each SCE at constant 0. OpenSTA times
-# the SCD checks whatever their when condition says, so the paths into
-# SCD are declared false in these modes. The flops exist from the scan
-# stage on, so the list is empty before it.
+# Every SCE pin is driven by the one scan enable gate (test_mode AND
+# scan_en), whose inputs are both case-analysed pads, so in func, mbist
+# and capture every scan flop selects D, and in shift every one selects
+# SCD. The deselected input's paths are never captured. OpenSTA times
+# them whatever the when conditions say, so they are taken out below.
+# The crossing bound of one core period stays on SCD outside shift. The
+# flops exist from the scan stage on, so the lists are empty before it.
 
-if {$::naxos_mode ne "shift"} {
-  set scan_data [get_pins -quiet -hierarchical -filter "lib_pin_name == SCD" *]
-  if {[llength $scan_data]} {
-    # SCE is 0 by case analysis, so no scan flop selects SCD here
-    set_false_path -to $scan_data
-  }
+set scan_data [get_pins -quiet -hierarchical -filter "lib_pin_name == SCD" *]
+if {$::naxos_mode ne "shift" && [llength $scan_data]} {
+  # SCE is 0 by case analysis, so SCD is bounded and never checked for hold
+  set_max_delay $core_period -ignore_clock_latency -to $scan_data
+  set_false_path -hold -to $scan_data
+}
+
+set functional_data {}
+foreach pin $scan_data {
+  lappend functional_data [get_pins -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == D"]
+}
+if {$::naxos_mode eq "shift" && [llength $functional_data]} {
+  # SCE is 1 by case analysis, so no scan flop captures D while shifting
+  set_false_path -to $functional_data
 }

@@ -5,12 +5,11 @@
 # so it has a whole SCLK period before the master samples it.
 
 if {$::naxos_mode in {func mbist}} {
-  set outside [at_mean_arrival spi_sclk]
   set inputs  [get_ports {spi_cs_n spi_mosi}]
   set outputs [get_ports spi_miso]
 
-  set_input_delay  {*}$outside -max 40.0 $inputs
-  set_input_delay  {*}$outside -min 0.0  $inputs
-  set_output_delay {*}$outside -max 45.0 $outputs
-  set_output_delay {*}$outside -min 0.0  $outputs
+  set_input_delay  -clock spi_sclk -max 40.0 $inputs
+  set_input_delay  -clock spi_sclk -min 0.0  $inputs
+  set_output_delay -clock spi_sclk -max 45.0 $outputs
+  set_output_delay -clock spi_sclk -min 0.0  $outputs
 }

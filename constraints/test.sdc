@@ -15,8 +15,8 @@ set_case_analysis $test_enable [get_ports test_mode]
 # scan_en is held for the whole of each shift or capture window.
 set_case_analysis $scan_enable [get_ports scan_en]
 
-if {$::naxos_mode eq "shift"} {
-  # The tester holds rst_n released while the chains shift.
+if {$::naxos_mode in {capture shift}} {
+  # The tester holds rst_n released while the chains shift and capture.
   set_case_analysis 1 [get_ports rst_n]
 }
 

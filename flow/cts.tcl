@@ -81,13 +81,21 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root \
 # One buffer at each SRAM's clock pins, driven from the net at the
 # group gate's output, which now feeds the top of that group's tree.
 
-# The taps of one gate hang on a trunk buffer beside it, so that the
-# gate itself drives only two buffers and keeps its group's latency.
+# The taps of one gate hang on trunk buffers beside it, so that the
+# gate itself drives only a few buffers and keeps its group's latency.
+# A trunk takes five taps at most, within the kit's fanout limit of 8.
 set tap_master   [$db findMaster $sram_tap_buffer]
 set trunk_master [$db findMaster $clock_root]
 set trunks 0
+set trunk_taps 5
+set sram_trunks {}
 dict for {root pins} $sram_clocks {
-  set gate_net [$block findNet $root]
+  for {set first 0} {$first < [llength $pins]} {incr first [expr {2 * $trunk_taps}]} {
+    dict set sram_trunks [list $root $first] [lrange $pins $first [expr {$first + 2 * $trunk_taps - 1}]]
+  }
+}
+dict for {key pins} $sram_trunks {
+  set gate_net [$block findNet [lindex $key 0]]
   set trunk    [odb::dbInst_create $block $trunk_master clock_sram_trunk_$trunks]
   set root_net [odb::dbNet_create $block clock_sram_trunk_net_$trunks]
   $root_net setSigType CLOCK
@@ -123,6 +131,99 @@ dict for {root pins} $sram_clocks {
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement
+
+# ------------------------------------------------------------------
+# Early registers
+# ------------------------------------------------------------------
+# The tree builder balances the gated groups against free sinks only
+# coarsely. In the first pass the shift phase counter, a free sink at
+# the root, was clocked 2.6 ns ahead of the core mean, and some ULPI
+# port registers 0.64 ns ahead of the usb mean. Each leaf net's early
+# sinks are moved behind a chain of buffers sized to the shortfall.
+
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+estimate_parasitics -placement
+
+proc slow_arrivals {clock} {
+  sta::worst_slack_cmd max
+  set found {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} continue
+    set vertex [lindex [$pin vertices] 0]
+    set paths [$vertex path_iterator rise max]
+    set time ""
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ slow \S+ (\S+) \^ \(clock} [$path tag] -> name] && $name eq $clock} {
+        set time [expr {1e9 * [$path arrival]}]
+      }
+    }
+    $paths finish
+    if {$time ne ""} {
+      dict set found [$inst findITerm [get_property $pin lib_pin_name]] $time
+    }
+  }
+  return $found
+}
+
+set delay_master   [$db findMaster sg13g2_buf_2]
+set stage_delay    0.12
+set early_window   0.35
+set delayed        0
+set balance_report [open $reports/cts_balance.txt w]
+foreach clock {core_clk usb_clk} {
+  for {set round 0} {$round < 2} {incr round} {
+    set arrivals [slow_arrivals $clock]
+    set values [dict values $arrivals]
+    set mean [expr {[::tcl::mathop::+ {*}$values] / [llength $values]}]
+    puts $balance_report [format "%s round %d: %d registers, mean %.3f ns, earliest %.3f ns, latest %.3f ns" \
+      $clock $round [llength $values] $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    set early {}
+    dict for {iterm time} $arrivals {
+      if {$time < $mean - $early_window} {
+        dict lappend early [[$iterm getNet] getName] [list $iterm $time]
+      }
+    }
+    if {![dict size $early]} break
+    dict for {net sinks} $early {
+      set iterms [lmap sink $sinks {lindex $sink 0}]
+      set times  [lmap sink $sinks {lindex $sink 1}]
+      set stages [expr {max(1, int(($mean - [tcl::mathfunc::max {*}$times]) / $stage_delay))}]
+      set x 0
+      set y 0
+      foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] px py
+        set x [expr {$x + $px}]
+        set y [expr {$y + $py}]
+      }
+      set x [expr {$x / [llength $iterms]}]
+      set y [expr {$y / [llength $iterms]}]
+      set source [$block findNet $net]
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        set buffer [odb::dbInst_create $block $delay_master clock_delay_$delayed]
+        set output [odb::dbNet_create $block clock_delay_net_$delayed]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm X] connect $output
+        foreach iterm $iterms {
+          $iterm disconnect
+          $iterm connect $output
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set source $output
+        incr delayed
+      }
+      puts $balance_report [format "  %s: %d sinks, %d stages" $net [llength $iterms] $stages]
+    }
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+close $balance_report
 
 # ------------------------------------------------------------------
 # Repair with the tree in place
