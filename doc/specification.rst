@@ -435,6 +435,42 @@ registers. The SRAM is then clocked the tree's insertion delay earlier than its 
 registers, which gives the advance of section 6.3 (R11). The forwarded ULPI clocks leave
 from the usb_clk root ahead of every group gate (R13).
 
+Crossings
+---------
+
+core_clk, usb_clk and spi_sclk meet only through the structures in the table below. A
+synchronizer is a ``sync_bit`` of two flops whose first stage takes the output of one
+register or input pad, with no logic in between.
+
+==============  ===========================================  ===========================================
+Kind            Signals                                      Rule
+==============  ===========================================  ===========================================
+synchronizer    ``vbus_a``, ``vbus_b``, ``overcurrent_n``,   one register or pad into the first stage
+                Gray-coded FIFO pointers and packet counts
+                of the links, the link, SPI and microframe
+                toggles, run, backlog and bus reset
+reset           ``rst_n``, host and downstream reset         asserted at once, released through a
+                sequences                                    synchronizer in the receiving domain
+qualified       link FIFO words, PHY register fields and     held unchanged while the pointer or toggle
+                read data, downstream microframe number,     that announces them passes its synchronizer
+                SPI request fields and read data
+static          ``test_mode``, ``scan_en``                   held by the tester for a test session
+static          chip reset into the SPI frame and request    released only while spi_sclk is stopped
+                registers
+==============  ===========================================  ===========================================
+
+The qualified words are held long enough for their synchronizer. The SPI request fields
+stay unchanged for at least eight SCLK periods after the request toggle, the PHY register
+fields from the request toggle until the answer returns, and the downstream microframe
+number for a whole microframe around its toggle.
+
+The chip reset reaches the SPI registers without a synchronizer in spi_sclk. SCLK runs only
+inside a frame, and the first frame may start 64 core_clk cycles after ``rst_n`` rises, so
+that reset is always released while spi_sclk is stopped. The two flops of the shift phase
+counter are reset straight from ``rst_n``. Outside shift their input is held at their reset
+value and their outputs reach no live logic, so the release of ``rst_n`` changes nothing. In
+capture and shift the tester holds ``rst_n`` high.
+
 Resets
 ======
 

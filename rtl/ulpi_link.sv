@@ -364,8 +364,6 @@ module ulpi_link (
   logic                     gap_done;
   logic                     sof_busy_usb;
 
-  assign sof_busy_usb = sof_pending | (bus_state == BUS_SOF_COMMAND) | (bus_state == BUS_SOF_LOW)
-                      | (bus_state == BUS_SOF_HIGH) | (bus_state == BUS_SOF_STOP);
   assign register_read_data = (bus_state == BUS_REG_READ);
 
   // ------------------------------------------------------------------
@@ -764,6 +762,7 @@ module ulpi_link (
       register_data   <= 8'h00;
       done_toggle     <= 1'b0;
       sof_pending     <= 1'b0;
+      sof_busy_usb    <= 1'b0;
       sof_number      <= '0;
       sof_sent        <= 1'b0;
     end else begin
@@ -779,6 +778,8 @@ module ulpi_link (
       register_answer <= register_answer ^ answer_flip;
       done_toggle     <= done_toggle ^ done_flip;
       sof_pending     <= sof_pending_next;
+      sof_busy_usb    <= sof_pending_next | (state_next == BUS_SOF_COMMAND) | (state_next == BUS_SOF_LOW)
+                       | (state_next == BUS_SOF_HIGH) | (state_next == BUS_SOF_STOP);
       sof_sent        <= sof_sent_next;
       if (register_load) begin
         register_data <= data_q;
