@@ -423,17 +423,31 @@ must finish before the next forwarded clock edge. It gets a written max-delay ex
 Clock tree
 ----------
 
-The tree is built from the placed scan netlist. Each group gate (``sg13g2_slgcp_1``, the
-kit's only gate cell) drives one ``sg13g2_buf_16`` next to it, which takes the group's whole
-tree. Leaf clusters hold at most eight sinks, because the kit's fanout limit of 8 binds
-the clock nets too. Functional clock gates lie inside their group's tree, and the tree
-builder balances levels across them.
+The tree is built from the placed scan netlist with ``sg13g2_buf_4`` and ``sg13g2_buf_8``
+under an ``sg13g2_buf_16`` root, with a buffer at most every 200 um of trunk. Each group gate
+(``sg13g2_slgcp_1``, the kit's only gate cell) drives one ``sg13g2_buf_16`` next to it, which
+takes the group's whole tree. Leaf clusters hold at most eight sinks, because the kit's
+fanout limit of 8 binds the clock nets too. Functional clock gates lie inside their group's
+tree.
+
+The tree builder balances gated branches against free sinks only coarsely. After the tree is
+built, every register clocked more than 0.35 ns ahead of its domain's mean arrival at the
+slow corner is moved behind a chain of ``sg13g2_buf_2`` on its own leaf net, sized to the
+shortfall. This lifts the shift phase counter, a free sink at the root, and the early
+ULPI port registers to their domain's window.
 
 Each SRAM takes its ``A_CLK`` and ``A_BIST_CLK`` from its own ``sg13g2_buf_8`` next to its
-pins, driven from its group gate's output, ahead of the buffer that feeds the group's
-registers. The SRAM is then clocked the tree's insertion delay earlier than its pin
-registers, which gives the advance of section 6.3 (R11). The forwarded ULPI clocks leave
-from the usb_clk root ahead of every group gate (R13).
+pins. The taps of one group gate hang, five at most, on ``sg13g2_buf_16`` trunks beside the
+gate, ahead of the buffer that feeds the group's registers. The SRAM is then clocked the
+tree's insertion delay earlier than its pin registers, which gives the advance of section
+6.3 (R11). The forwarded ULPI clocks leave from the usb_clk root ahead of every group gate
+(R13).
+
+The forwarded clock's output pad (``sg13g2_IOPadOut16mA`` into 10 pF) is slower than the
+data pads' output enable path, so the data output enables need hold delay at the pad side.
+Functional hold is therefore repaired in two sessions of their own, one at the slow corner
+and one at the fast corner, where the forwarded clocks take that corner's latency. The test
+modes are repaired at the fast corner, each in its own session.
 
 Crossings
 ---------

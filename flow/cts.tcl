@@ -226,6 +226,62 @@ foreach clock {core_clk usb_clk} {
 close $balance_report
 
 # ------------------------------------------------------------------
+# Clock slew at the registers
+# ------------------------------------------------------------------
+# Functional clock gates (drive 1) and leaf buffers on long leaves gave
+# registers up to 0.53 ns of clock slew at the slow corner. A driver of
+# such a leaf is sized up one step, and a gate gets a buf_8 of its own.
+
+set slew_limit 0.19
+set slew_buffer [$db findMaster sg13g2_buf_8]
+set larger {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+set slew_report [open $reports/cts_slew.txt w]
+set gate_buffers 0
+for {set round 0} {$round < 3} {incr round} {
+  set drivers {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property $pin slew_max] <= $slew_limit} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} continue
+    set driver [[[$inst findITerm [get_property $pin lib_pin_name]] getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict set drivers [[$driver getInst] getName] [[$driver getMTerm] getName]
+    }
+  }
+  puts $slew_report "round $round: [dict size $drivers] drivers of registers over $slew_limit ns"
+  if {![dict size $drivers]} break
+  dict for {name pin} $drivers {
+    set inst   [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $larger $master]} {
+      $inst swapMaster [$db findMaster [dict get $larger $master]]
+      puts $slew_report "  $name $master to [dict get $larger $master]"
+    } elseif {$master ne "sg13g2_buf_16"} {
+      set output [[$inst findITerm $pin] getNet]
+      set buffer [odb::dbInst_create $block $slew_buffer clock_slew_buffer_$gate_buffers]
+      set net    [odb::dbNet_create $block clock_slew_net_$gate_buffers]
+      $net setSigType CLOCK
+      foreach load [$output getITerms] {
+        if {[$load isOutputSignal]} continue
+        $load disconnect
+        $load connect $net
+      }
+      [$buffer findITerm A] connect $output
+      [$buffer findITerm X] connect $net
+      lassign [$inst getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr gate_buffers
+      puts $slew_report "  $name $master, buf_8 added"
+    }
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+close $slew_report
+
+# ------------------------------------------------------------------
 # Repair with the tree in place
 # ------------------------------------------------------------------
 
