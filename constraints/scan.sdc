@@ -115,8 +115,15 @@ if {$::naxos_mode eq "shift"} {
 
 set scan_data [get_pins -quiet -hierarchical -filter "lib_pin_name == SCD" *]
 if {$::naxos_mode ne "shift" && [llength $scan_data]} {
-  # SCE is 0 by case analysis, so SCD is bounded and never checked for hold
-  set_max_delay $core_period -ignore_clock_latency -to $scan_data
+  # SCE is 0 by case analysis, so SCD from a register is bounded only
+  set_max_delay $core_period -ignore_clock_latency -from [all_registers] -to $scan_data
+
+  # A scan-in pad's path counts from its forwarded clock's latency and
+  # input delay, together about 16 ns at slow, so it is bounded to two
+  # usb_clk periods
+  set_max_delay [expr {2 * $usb_period}] -ignore_clock_latency -from $data_inputs -to $scan_data
+
+  # SCD is never captured outside shift, so no hold check
   set_false_path -hold -to $scan_data
 }
 
