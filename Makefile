@@ -12,7 +12,7 @@ include model/model.mk
 export THREADS
 export TMPDIR := /tmp
 
-.PHONY: all synth floorplan pdn scan place cts grt route final signoff xcheck early picture check-floorplan check-floorplan-bad check-supply-bad check FORCE
+.PHONY: all synth floorplan pdn scan place cts grt route final signoff xcheck early picture check-floorplan check-floorplan-bad check-scan-enable-bad check-supply-bad check FORCE
 all: place
 
 # ------------------------------------------------------------------
@@ -133,6 +133,13 @@ check-floorplan-bad: $(BUILD)/2_1_floorplan.odb
 	grep -q "^FAIL  macro orientation" $(BUILD)/bad_floorplan.txt
 	grep -q "^FAIL  pad sides" $(BUILD)/bad_floorplan.txt
 	grep -q "^FAIL  channel blockages" $(BUILD)/bad_floorplan.txt
+
+# The checker must reject a scan flop whose SCE is not the scan enable.
+check-scan-enable-bad: $(BUILD)/3_place.odb
+	$(OPENROAD) tests/cases/bad_scan_enable.tcl
+	! CHECK_DB=$(BUILD)/bad_scan_enable.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/bad_scan_enable.txt
+	cat $(BUILD)/bad_scan_enable.txt
+	grep -q "^FAIL  scan enable" $(BUILD)/bad_scan_enable.txt
 
 # The supply check must stop on a pad whose supply pin has no net.
 check-supply-bad: $(BUILD)/2_2_pdn.odb

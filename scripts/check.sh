@@ -60,6 +60,7 @@ step xcheck_bad scripts/xcheck.sh --self-test
 step place      make place THREADS="$threads"
 step floorplan  make check-floorplan
 step floorplan_bad make check-floorplan-bad
+step scan_enable_bad make check-scan-enable-bad
 step supply_bad make check-supply-bad
 step early      signoff_only build/signoff/check_early --early build/flow/3_place.odb
 step physical_bad make physical-report-bad REPORT_DB=build/flow/3_place.odb BAD_DB=build/flow/3_place.odb

@@ -319,6 +319,31 @@ if {!$scan_flops} {
     lappend shares [format "%d: %.1f %%" $group [expr {100.0 * $count / $scan_flops}]]
   }
   verdict "shift groups" $balanced "[join $shares {, }], each within 10 % of a quarter"
+
+  # The scan-data and functional-data exceptions rest on every SCE being
+  # test_mode AND scan_en, through buffers only
+  set stray {}
+  foreach cell $cells {
+    if {![string match sg13g2_sdf* [[$cell getMaster] getName]]} continue
+    set net [[$cell findITerm SCE] getNet]
+    set source ""
+    for {set depth 0} {$depth < 12 && $net ne "NULL"} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      if {[$inst getName] eq "scan_enable_and"} {
+        set source [$inst getName]
+        break
+      }
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
+      set net [[$inst findITerm A] getNet]
+    }
+    if {$source eq ""} {
+      lappend stray [$cell getName]
+    }
+  }
+  verdict "scan enable" [expr {![llength $stray]}] \
+    "[expr {$scan_flops - [llength $stray]}] of $scan_flops SCE pins driven by scan_enable_and through buffers[expr {[llength $stray] ? ", first stray [lindex $stray 0]" : ""}]"
 }
 
 puts "check_floorplan: $failures failed"
