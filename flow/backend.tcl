@@ -92,10 +92,13 @@ proc pad_inst {port} {
 
 # With two corners in one session the forwarded ULPI clocks take the
 # slow corner's latency at the fast one too, so hold at the data pads
-# reads about 4 ns short. The flow leaves those checks to one-corner
-# timing, where sign-off judges them; the committed SDC is unchanged.
+# reads about 4 ns short, out and in. Repaired there, the inputs took
+# twelve delay cells and lost 5.4 ns of setup at slow. The flow leaves
+# those checks to the one-corner hold stages, as sign-off judges them;
+# the committed SDC is unchanged.
 proc forwarded_clock_hold_aside {} {
   foreach port {a b d} {
     set_false_path -hold -to [get_ports "ulpi_${port}_data* ulpi_${port}_stp"]
+    set_false_path -hold -from [get_ports "ulpi_${port}_data* ulpi_${port}_dir ulpi_${port}_nxt"]
   }
 }

@@ -28,6 +28,65 @@ estimate_parasitics -placement
 report_worst_slack -min -digits 3 > $reports/hold_${mode}_${corner}_before.txt
 repair_timing -hold -hold_margin $hold_margin -max_utilization 80
 detailed_placement
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------
+# Delay cells at the endpoints left
+# ------------------------------------------------------------------
+# repair_timing leaves paths into ports alone, because the port nets
+# are not to be touched, and gave up on some scan-in paths. A delay
+# cell goes in front of each endpoint pin still short of hold, or of
+# the pad pins on the path where the endpoint is a port.
+
+set db         [ord::get_db]
+set block      [ord::get_db_block]
+set delay_cell [$db findMaster sg13g2_dlygate4sd3_1]
+set delayed    0
+for {set round 0} {$round < 4} {incr round} {
+  set loads {}
+  set endpoints {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 \
+                      -endpoint_path_count 1 -slack_max 0.0] {
+    lappend endpoints [get_property $path_end endpoint]
+  }
+  foreach pin $endpoints {
+    if {[get_property $pin is_port]} {
+      set pad [pad_inst [get_full_name $pin]]
+      foreach iterm [$pad getITerms] {
+        if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+        set pad_pin [get_pins -quiet -of_objects [get_cells -quiet [$pad getName]] -filter "lib_pin_name == [[$iterm getMTerm] getName]"]
+        if {[llength $pad_pin] && [get_property $pad_pin slack_min] < 0.0} {
+          dict set loads [list [$pad getName] [[$iterm getMTerm] getName]] 1
+        }
+      }
+    } else {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      dict set loads [list [$inst getName] [get_property $pin lib_pin_name]] 1
+    }
+  }
+  if {![dict size $loads]} break
+  foreach key [dict keys $loads] {
+    lassign $key name pin_name
+    set inst  [$block findInst $name]
+    set iterm [$inst findITerm $pin_name]
+    set net   [$iterm getNet]
+    set cell  [odb::dbInst_create $block $delay_cell hold_delay_${round}_$delayed]
+    set wire  [odb::dbNet_create $block hold_delay_net_${round}_$delayed]
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $wire
+    $iterm disconnect
+    $iterm connect $wire
+    set anchor [expr {[string match sg13g2_IOPad* [[$inst getMaster] getName]] ? [[$net getFirstOutput] getInst] : $inst}]
+    lassign [$anchor getLocation] x y
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    incr delayed
+  }
+  puts "hold delay cells, round $round: [dict size $loads]"
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
 check_placement
 estimate_parasitics -placement
 report_worst_slack -min -digits 3 > $reports/hold_${mode}_${corner}_after.txt
