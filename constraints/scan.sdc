@@ -29,6 +29,11 @@ if {$::naxos_mode eq "capture"} {
   set_input_delay  -clock core_clk -min 0.0 $data_inputs
   set_output_delay -clock core_clk -max 9.0 $data_outputs
   set_output_delay -clock core_clk -min 0.0 $data_outputs
+
+  # ulpi_d_dir gates the downstream data pads' output enable directly,
+  # as in func, through two pads (about 4.5 ns at slow). The test program
+  # strobes those data pads one capture cycle after it applies dir.
+  set_max_delay 40.0 -from [get_ports ulpi_d_dir] -to [get_ports ulpi_d_data*]
 }
 
 # ------------------------------------------------------------------
@@ -73,11 +78,25 @@ proc naxos_group_clocks {port direction} {
   return [lsort $clocks]
 }
 
-# A pad that meets no group register is timed against shift_clk.
+# A pad that meets no group register is timed against shift_clk. Chain
+# k enters on ulpi_a_data[k] and leaves on ulpi_b_data[k] in group k/2,
+# so those pads take that group's clock alone. Traced, they would also
+# take the groups of the functional logic behind them, which the scan
+# enable and the scan-out multiplexers' select deselect in shift.
+
+proc naxos_chain_clock {port} {
+  if {[regexp {^ulpi_[ab]_data\[(\d)\]$} [get_full_name $port] -> chain]} {
+    return shift_group[expr {$chain / 2}]
+  }
+  return {}
+}
 
 if {$::naxos_mode eq "shift"} {
   foreach port $data_inputs {
-    set clocks [naxos_group_clocks $port forward]
+    set clocks [naxos_chain_clock $port]
+    if {![llength $clocks]} {
+      set clocks [naxos_group_clocks $port forward]
+    }
     if {![llength $clocks]} {
       set clocks shift_clk
     }
@@ -89,7 +108,10 @@ if {$::naxos_mode eq "shift"} {
     }
   }
   foreach port $data_outputs {
-    set clocks [naxos_group_clocks $port backward]
+    set clocks [naxos_chain_clock $port]
+    if {![llength $clocks]} {
+      set clocks [naxos_group_clocks $port backward]
+    }
     if {![llength $clocks]} {
       set clocks shift_clk
     }

@@ -623,6 +623,12 @@ flops are the only non-scan flops.
 The shift simulation shifts a pattern through every chain on the final netlist and
 checks every chain's output at the pads.
 
+The tester holds ``rst_n`` high in shift and capture. It times ``ulpi_a_data[k]`` and
+``ulpi_b_data[k]`` against the group clock of chain k, and every other pad against the group
+whose registers it meets. In capture, ``ulpi_d_dir`` reaches the downstream data pads'
+output enable through logic, as in the functional mode, so the test program strobes those
+pads one capture cycle after it applies ``ulpi_d_dir``.
+
 Shift activity
 --------------
 
