@@ -70,13 +70,18 @@ for {set round 0} {$round < 4} {incr round} {
     set inst  [$block findInst $name]
     set iterm [$inst findITerm $pin_name]
     set net   [$iterm getNet]
+    if {$net eq "NULL"} continue
     set cell  [odb::dbInst_create $block $delay_cell hold_delay_${round}_$delayed]
     set wire  [odb::dbNet_create $block hold_delay_net_${round}_$delayed]
     [$cell findITerm A] connect $net
     [$cell findITerm X] connect $wire
     $iterm disconnect
     $iterm connect $wire
-    set anchor [expr {[string match sg13g2_IOPad* [[$inst getMaster] getName]] ? [[$net getFirstOutput] getInst] : $inst}]
+    set anchor $inst
+    set driver [$net getFirstOutput]
+    if {[string match sg13g2_IOPad* [[$inst getMaster] getName]] && $driver ne "NULL"} {
+      set anchor [$driver getInst]
+    }
     lassign [$anchor getLocation] x y
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED

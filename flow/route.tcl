@@ -18,7 +18,7 @@ detailed_route -output_drc $reports/route_drc.rpt \
   -droute_end_iter 64 -verbose 1
 
 # Antenna repair on the routed nets, with a new route after each round
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 2} {incr round} {
   if {![check_antennas -report_file $reports/route_antennas_$round.txt]} break
   repair_antennas -iterations 5 -ratio_margin 10
   detailed_route -output_drc $reports/route_drc_$round.rpt \
