@@ -71,8 +71,8 @@ for {set round 0} {$round < 4} {incr round} {
     set iterm [$inst findITerm $pin_name]
     set net   [$iterm getNet]
     if {$net eq "NULL"} continue
-    set cell  [odb::dbInst_create $block $delay_cell hold_delay_${round}_$delayed]
-    set wire  [odb::dbNet_create $block hold_delay_net_${round}_$delayed]
+    set cell  [odb::dbInst_create $block $delay_cell hold_delay_${mode}_${corner}_${round}_$delayed]
+    set wire  [odb::dbNet_create $block hold_delay_net_${mode}_${corner}_${round}_$delayed]
     [$cell findITerm A] connect $net
     [$cell findITerm X] connect $wire
     $iterm disconnect
