@@ -12,7 +12,7 @@ include model/model.mk
 export THREADS
 export TMPDIR := /tmp
 
-.PHONY: all synth floorplan pdn scan place cts grt route final signoff xcheck early picture check-floorplan check-floorplan-bad check-scan-enable-bad check-supply-bad check FORCE
+.PHONY: signoff-run own-checks all synth floorplan pdn scan place cts grt route final signoff xcheck early picture check-floorplan check-floorplan-bad check-scan-enable-bad check-supply-bad check FORCE
 all: place
 
 # ------------------------------------------------------------------
@@ -156,11 +156,20 @@ check:
 # sign-off command and the project's own checks. A failing own check
 # stops nothing else, so that every figure of the run is recorded.
 
+# The sign-off command runs on CPUS and the own checks beside it on
+# OWN_CPUS, one after the other.
+
 OWN_CHECKS := scan-shift mbist-gate physical-report shift-ir xcheck
+OWN_CPUS   ?= 8-14
 
 signoff: gds
-	signoff run signoff/naxos_umb.toml -j $(THREADS) --out build/signoff/naxos_umb --record
-	$(MAKE) -k $(OWN_CHECKS)
+	$(MAKE) -k -j 2 signoff-run own-checks
+
+signoff-run:
+	taskset -c $(CPUS) signoff run signoff/naxos_umb.toml -j $(THREADS) --out build/signoff/naxos_umb --record
+
+own-checks:
+	$(MAKE) -k CPUS=$(OWN_CPUS) REPORT_CPUS=$(OWN_CPUS) $(OWN_CHECKS)
 
 xcheck:
 	scripts/xcheck.sh
