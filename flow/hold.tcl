@@ -20,6 +20,19 @@ set corner   [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "fast"}]
 read_views $corner $input
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
+
+# In capture the ULPI inputs count from the clock edge at the pin, and
+# their pad registers are clocked the tree's latency later, so hold
+# there wants about 3 ns of delay. The same pads carry the functional
+# round trip, which has no such time to spare: repaired here, they took
+# twelve delay cells each and lost 5.4 ns of func setup at slow. Their
+# capture hold is left to sign-off and listed; the committed SDC is
+# unchanged.
+if {$mode eq "capture"} {
+  foreach port {a b d} {
+    set_false_path -hold -from [get_ports "ulpi_${port}_data* ulpi_${port}_dir ulpi_${port}_nxt"]
+  }
+}
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set_dont_use $dont_use
