@@ -16,13 +16,24 @@ check_placement
 set_routing_layers -signal $signal_layers -clock $signal_layers
 detailed_route -output_drc $reports/route_drc.rpt \
   -droute_end_iter 64 -verbose 1
+write_db $build/5_2_route_first.odb
 
-# Antenna repair on the routed nets, with a new route after each round
+# Antenna repair on the routed nets, with a new route after each round.
+# The diodes need free sites, so the fill cells come out first and go
+# back once the rounds are done.
+set refill 0
 for {set round 0} {$round < 2} {incr round} {
   if {![check_antennas -report_file $reports/route_antennas_$round.txt]} break
+  remove_fillers
+  set refill 1
   repair_antennas -iterations 5 -ratio_margin 10
   detailed_route -output_drc $reports/route_drc_$round.rpt \
     -droute_end_iter 64 -verbose 1
+}
+if {$refill} {
+  filler_placement $fill_cells
+  global_connect
+  check_placement
 }
 check_antennas -report_file $reports/route_antennas.txt
 
