@@ -661,6 +661,13 @@ Pads a side                              17 of 80 um      1,360 um of the 2,040 
 
 A 1,570 um core would run at 66%, so the core is not made smaller.
 
+RTL freeze is declared at commit df62738 with ``EP_CONTEXTS`` = 16. Synthesis gives 49,789
+cells and 11,113 flops, 0.88 mm2. The floorplan sizes the core from the cell area with
+the scan twins' area at 56% (55.4% on the row grid), which fixes the core at 1,814.40 um and the die at
+2,540.16 um. The tree and repair then take the utilization to about 65%, against the 0.85 mm2
+estimate above. An RTL change from here needs a reason from a report, a review finding or a
+failing test.
+
 Supply pads
 -----------
 

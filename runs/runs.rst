@@ -19,9 +19,16 @@ Date        Commit    Stage reached           WNS (ns)     TNS (ns)  Hold      O
 2026-12-23  c5bb877   placement, scan         +0.208       0.000     \-        \-          \-        0.987      2026-12-23_scan_to_route.rst
 2026-12-23  c5bb877   global route            -1.734       -436.1    -0.023    0           \-        1.221      2026-12-23_scan_to_route.rst
 2026-12-23  c5bb877   detailed route, GDS     -3.278       \-        -1.045    0           0         1.221      2026-12-23_scan_to_route.rst
+2026-12-24  c5bb877   clock tree trials       -3.022       \-        \-        \-          \-        \-         2026-12-24_second_pass.rst
+2026-12-24  12bc5c0   placement, scan         +0.043       0.000     \-        \-          \-        1.149      2026-12-24_second_pass.rst
+2026-12-24  12bc5c0   global route            -0.291       -2.427    -0.007    0           \-        1.349      2026-12-24_second_pass.rst
+2026-12-24  12bc5c0   detailed route, lost    \-           \-        \-        0           1         \-         2026-12-24_second_pass.rst
 ==========  ========  ======================  ===========  ========  ========  ==========  ========  =========  ====================================
 
 Area is the standard-cell area at that stage, without the ten SRAMs (0.779 mm2) and pads. The
 placement row has ideal clocks, the global-route row OpenROAD's estimate, and the last row is
 sign-off's, with extracted parasitics; its hold figure is the ULPI output hold and its DRC
-figure the router's own check.
+figure the router's own check. The clock tree trials ran on the first pass's placement and
+stopped before repair. The second pass's global-route WNS is a ULPI input in a two-corner
+session, where its forwarded clock takes the slow latency at the fast corner; its lost
+detailed route left one violation.

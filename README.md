@@ -9,56 +9,58 @@ SRAMs in a 68-pad ring, at 115 MHz.
 
 <img src="runs/routed.png" width="320" alt="naxos_umb after detailed route">
 
-The picture shows the routed layout of the pass recorded in
-runs/2026-12-23_scan_to_route.rst (RTL and flow of commit c5bb877), with its seal ring:
-the two payload bank columns, the descriptor SRAMs in the lower centre and the pad ring.
+The picture shows the routed layout of the first pass, recorded in
+runs/2026-12-23_scan_to_route.rst (commit c5bb877), with its seal ring: the two payload bank
+columns, the descriptor SRAMs in the lower centre and the pad ring. The second pass (commit
+12bc5c0, runs/2026-12-24_second_pass.rst) reached detailed route and lost its database at
+the antenna round; runs/placed.png shows its placement.
 
-The design is **not signed off**. It has been taken once from RTL to a sealed, filled GDS.
-The sign-off command has run on that layout in part, and the misses are listed in
-`signoff/pending` and in the run record. The RTL has changed since that pass (section
-Status), and RTL freeze is not declared.
+The design is **not signed off**. It has been taken twice from RTL to a sealed, filled
+GDS. The misses of the last sign-off run are listed in `signoff/pending` and in the run
+record. RTL freeze is declared at commit df62738 (section Status).
 
 ## Targets
 
-The table gives each target of the requirements against the latest measured figure. A
-figure from the full pass is on the layout of commit c5bb877.
+The table gives each target of the requirements against the latest measured figure, with
+the run that made it.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at slow 1.08 V 125 C | 8.695 ns in every mode | func and mbist -3.278 ns, capture -5.712 ns, shift -11.641 ns at slow (sign-off, extracted) | full pass, c5bb877 |
-| Hold at every corner | no violation | func -1.045 ns (ULPI output hold), SRAM inputs -0.157 ns at fast, shift -0.333 ns, capture -0.472 ns | full pass, c5bb877 |
-| Cells | about 31,000 | 41,104 synthesized (EP_CONTEXTS = 16), 61,060 placed with tree and repair; 49,234 synthesized at this landing's RTL (placed WNS +0.368 ns, ideal clocks, die 2,540.16 um) | full pass, c5bb877; CI placement, 52a2aaf |
-| Core utilization | 56% | 56.5% at the floorplan, 67.3% after the tree and repair | full pass, c5bb877 |
-| Die | square, small | 2,449.44 um (core 1,723.68 um) | full pass, c5bb877 |
-| Merger loop | at most 8 core cycles | 7 in the merger model; the workload gives no uncontended loop, the errors run checks 4 to 8 | bench, this landing |
-| Payload word wait | at most 7 core cycles | not printed: the workload run stops at its throughput check | bench, this landing |
-| Throughput a port (R5) | 57 MB/s | 56.28 MB/s host A in the window; 53.87 MB/s is the USB 2.0 bound of the downstream port with this mix | bench, this landing |
-| Static IR drop, func | 2% at 1.25 times the load | not measured by sign-off (its workload run fails on the 57 MB/s bar); 0.78% VDD at 1.25 times a default activity, estimate | full pass, c5bb877 |
-| Static IR drop, shift | 2% at 1.25 times the load | 0.548% VDD, 0.431% VSS from the chain-shift activity | full pass, c5bb877 |
-| Shift groups | a quarter of the scan flops each, within 10% | 26.7, 23.3, 24.3, 25.7% | full pass, c5bb877 |
-| Hold buffers | under 8% of standard-cell area | 4.45% (3,326 buffers), 0.11% on SRAM inputs | full pass, c5bb877 |
-| Scan shift on the final netlist | pass | pass, 8 chains, 9,770 flops | full pass, c5bb877 |
-| BIST of ten SRAMs on the final netlist | pass | pass | full pass, c5bb877 |
-| DRC, LVS, antennas, density | clean | LVS pass; router 0 violations; 47 nets over the antenna ratio; Metal2 density under 35% and 75 fill spacing markers, main DRC deck not finished | full pass, c5bb877 |
+| Core clock, setup at slow 1.08 V 125 C | 8.695 ns in every mode | sign-off, extracted: func and mbist -3.278 ns, capture -5.712 ns, shift -11.641 ns. Second pass at global route (estimate): every core_clk path met, worst ULPI input -0.291 ns | first pass, c5bb877; second pass, 12bc5c0 |
+| Hold at every corner | no violation | sign-off: ULPI output enables -1.045 ns, SRAM inputs -0.157 ns at fast, shift -0.333 ns, capture -0.472 ns. Second pass after its hold stages (estimate): func +0.134 ns slow, +0.036 ns fast, shift +0.029 ns, capture +0.050 ns, mbist +0.036 ns; capture hold from the ULPI inputs left open | first pass, c5bb877; second pass, 12bc5c0 |
+| Cells | about 31,000 | 49,789 synthesized, 11,113 flops (EP_CONTEXTS = 16) | second pass, 12bc5c0 |
+| Core utilization | 56% | 55.4% at the floorplan, 64.7% at global route | second pass, 12bc5c0 |
+| Die | square, small | 2,540.16 um (core 1,814.40 um) | second pass, 12bc5c0 |
+| Clock skew within a domain | within 0.3 ns of the mean (own target) | core_clk 1.042 ns, usb_clk 1.132 ns, spi_sclk 0.456 ns at global route (first pass 3.30 ns in core_clk) | second pass, 12bc5c0 |
+| Capture arrival by domain (R10) | within 0.3 ns of core | SPI 0.91 ns and usb 0.24 ns ahead of core at slow | second pass, 12bc5c0 |
+| Merger loop | at most 8 core cycles | 7 in the merger model; the workload gives no uncontended loop, the errors run checks 4 to 8 | bench, 52a2aaf |
+| Payload word wait | at most 7 core cycles | not printed: the workload run stops at its throughput check | bench, 52a2aaf |
+| Throughput a port (R5) | 57 MB/s | 56.28 MB/s host A in the window; 53.87 MB/s is the USB 2.0 bound of the downstream port with this mix | bench, df62738 |
+| Static IR drop, func | 2% at 1.25 times the load | not measured by sign-off (its workload run fails on the 57 MB/s bar); 0.78% VDD at 1.25 times a default activity, estimate | first pass, c5bb877 |
+| Static IR drop, shift | 2% at 1.25 times the load | 0.548% VDD, 0.431% VSS from the chain-shift activity | first pass, c5bb877 |
+| Shift groups | a quarter of the scan flops each, within 10% | 24.7, 25.7, 26.3, 23.2% of 11,111 | second pass, 12bc5c0 |
+| Hold buffers | under 8% of standard-cell area | 4.32% (3,566 buffers) at global route, 0.42% on SRAM inputs | second pass, 12bc5c0 |
+| Scan shift and BIST of ten SRAMs on the final netlist | pass | pass on the first pass's netlist; the second pass has no final netlist | first pass, c5bb877 |
+| DRC, LVS, antennas, density | clean | first pass: LVS pass, router 0 violations, 47 antenna nets, Metal2 density under 35% and 75 fill spacing markers, main deck not finished. Second pass: router 1 violation after 57 iterations, 56 antenna nets, database lost at the antenna round | first pass, c5bb877; second pass, 12bc5c0 |
 
 ## Status
 
-Closed: the specification, interface and review documents, the two Murphi models, the
-full RTL, the mode constraints, and a flow of the project's own from synthesis to a
-sealed, filled GDS (synthesis with clock gates, scan, floorplan, grid, placement, clock
-tree, hold repair in every mode, global and detailed route, fill cells, seal ring, metal
-fill). Ten of the eleven bench runs pass, the four-state simulation passes, and the scan
-shift and BIST simulations pass on the final netlist.
+RTL freeze is declared at commit df62738: `EP_CONTEXTS` = 16, 49,789 cells and 11,113 flops
+at synthesis (ten SRAMs, 68 pads), core 1,814.40 um and die 2,540.16 um. From here an RTL
+change needs a reason from a report, a review finding or a failing test.
 
-Open: every item of `signoff/pending`. The main ones are the ULPI round trip (inputs miss
-setup by up to 1.73 ns and the data output enables miss hold at the fast corner, R13),
-the clock-domain crossings that have no `[[crossing]]` entry yet, antenna violations on
-47 nets, utilization after the tree (67% against 56%), the SPI clock root early in
-capture (R10), and the workload's 57 MB/s bar, which USB 2.0 framing does not allow on
-the downstream port with this traffic; while that run fails, the coverage and mutant
-checks are not judged. The RTL changed after the full pass (isochronous IN per
-interval, downstream gaps and bus reset, the downstream abort fault, SET_INTERFACE), so
-the next pass starts from synthesis.
+Closed: the specification, interface and review documents, the two Murphi models, the
+full RTL, the mode constraints, the crossing list, and a flow of the project's own from
+synthesis to a sealed, filled GDS (synthesis with clock gates, scan, floorplan, grid,
+placement, clock tree with balancing of early registers, hold repair per mode and per
+corner, global and detailed route with antenna rounds, fill cells, seal ring, metal
+fill). Ten of the eleven bench runs pass, and the four-state simulation passes.
+
+Open: every item of `signoff/pending`. The workload run fails R5's 57 MB/s a port, which
+USB 2.0 framing does not allow (a microframe carries at most about 53.9 MB/s of payload
+with this traffic, and no mix that keeps periodic traffic within 80% of the microframe
+reaches 57). While that run fails, sign-off judges neither coverage nor mutants, and
+neither power nor IR, because its activity comes from that run. The bar needs a decision.
 
 ## Use
 
@@ -71,7 +73,7 @@ kit in `$PDK_ROOT`. `rumur` (Debian package) is needed for `make model` only.
 | `make check` | the test command: lock, bench, coverage and mutants by `signoff`, the four-state simulation, the flow through placement, the floorplan and scan check, `signoff run --early`, and the bad-input cases of the own checks |
 | `make final` | every stage into build/flow, up to the routed final database |
 | `make gds` | seal ring, stream-out and fill: build/flow/6_final.gds |
-| `make signoff` | the whole flow, `signoff run` with `--record`, and the own checks (scan shift, BIST, physical report, shift IR, four-state simulation) |
+| `make signoff` | the whole flow, then `signoff run` with `--record` and, beside it on other CPUs, the own checks (scan shift, BIST, physical report, shift IR, four-state simulation) |
 | `make model` | the Murphi models (outside CI) |
 
 Documents are in doc/ (specification, interface, design review, integration notes).
