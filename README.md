@@ -62,6 +62,12 @@ with this traffic, and no mix that keeps periodic traffic within 80% of the micr
 reaches 57). While that run fails, sign-off judges neither coverage nor mutants, and
 neither power nor IR, because its activity comes from that run. The bar needs a decision.
 
+One sign-off item cannot serve this design as the command stands: its routing check counts
+the 50 signal ports' bond pad openings on TopMetal2 as signal wires above Metal5 (seen
+again with signoff 1.6d). It is listed in `signoff/pending` with a reason starting with
+'tool:', and the floorplan check's routing-layer item (no routed signal wire above Metal5)
+stands in for it.
+
 ## Use
 
 The project needs these installed tools: `signoff` (the sign-off command), Yosys with
