@@ -18,24 +18,26 @@ args = parser.parse_args()
 # ------------------------------------------------------------------
 # Fill patterns
 # ------------------------------------------------------------------
-# Each layer is filled with large squares first and small ones in what
-# is left. Sizes in um: square, pitch, then the clearance to the
-# layer's own shapes and to the outline of any cell that draws it.
-# Metal1 to Metal5 keep 0.6 um, a little over the kit's 0.42 um, so
-# that 1 um squares still fit between routed wires and the layers
-# stay above their 35 % minimum once the core is routed. Extraction
-# does not see the fill, and at this distance its coupling is small
-# next to that of the neighboring wires.
+# Each layer is filled with its largest squares first and smaller ones
+# in what is left. Sizes in um: the clearance to the layer's own shapes
+# and to the outline of any cell that draws it, the kit's minimum space
+# between fill shapes, then each square with its pitch.
+# Metal2 carries most of the vertical routing in the core. It keeps only
+# the kit's 0.42 um and starts with 2 um squares, because with 0.6 um
+# and 3 um squares the routed die had 32 % Metal2, under its 35 %
+# minimum. The other metals keep 0.6 um. Extraction does not see the
+# fill, and at these distances its coupling is small next to that of
+# the neighboring wires.
 
 METALS = [
-    # name       drawn       fill         large        small       clearance
-    ("Metal1",    (8, 0),    (8, 22),     (3.0, 4.2),  (1.0, 1.5), 0.6),
-    ("Metal2",    (10, 0),   (10, 22),    (3.0, 4.2),  (1.0, 1.5), 0.6),
-    ("Metal3",    (30, 0),   (30, 22),    (3.0, 4.6),  (1.0, 1.5), 0.6),
-    ("Metal4",    (50, 0),   (50, 22),    (3.0, 4.6),  (1.0, 1.5), 0.6),
-    ("Metal5",    (67, 0),   (67, 22),    (3.0, 4.6),  (1.0, 1.5), 0.6),
-    ("TopMetal1", (126, 0),  (126, 22),   (8.0, 12.0), (5.4, 8.6), 3.5),
-    ("TopMetal2", (134, 0),  (134, 22),   (8.0, 12.0), (5.4, 8.6), 3.5),
+    # name       drawn      fill        clearance  space  squares
+    ("Metal1",    (8, 0),   (8, 22),    0.6,       0.42,  [(3.0, 4.2), (1.0, 1.42), (1.0, 1.42)]),
+    ("Metal2",    (10, 0),  (10, 22),   0.42,      0.42,  [(2.0, 2.42), (1.0, 1.42), (1.0, 1.42)]),
+    ("Metal3",    (30, 0),  (30, 22),   0.6,       0.42,  [(3.0, 4.6), (1.0, 1.42), (1.0, 1.42)]),
+    ("Metal4",    (50, 0),  (50, 22),   0.6,       0.42,  [(3.0, 4.6), (1.0, 1.42), (1.0, 1.42)]),
+    ("Metal5",    (67, 0),  (67, 22),   0.6,       0.42,  [(3.0, 4.6), (1.0, 1.42), (1.0, 1.42)]),
+    ("TopMetal1", (126, 0), (126, 22),  3.5,       3.0,   [(8.0, 12.0), (5.4, 8.6)]),
+    ("TopMetal2", (134, 0), (134, 22),  3.5,       3.0,   [(8.0, 12.0), (5.4, 8.6)]),
 ]
 
 # Activ and GatPoly share one unit of 5 um: an Activ bar with a GatPoly
@@ -47,6 +49,8 @@ ACTIV_BOX     = db.DBox(0.0, 0.0, 4.5, 2.2)
 GATPOLY_BOX   = db.DBox(0.0, 2.65, 4.15, 4.55)
 ACTIV_FILL    = (1, 22)
 GATPOLY_FILL  = (5, 22)
+ACTIV_SPACE   = 0.42
+GATPOLY_SPACE = 0.8
 FRONT_KEEPOUT = 1.5
 
 SEAL          = (39, 0)
@@ -119,7 +123,7 @@ print(f"fill.py: filling inside {inside.bbox().to_dtype(dbu)}")
 # since its wells and implants lie at or just beyond the outline.
 
 free = {}
-for name, drawn, *_, clearance in METALS:
+for name, drawn, _, clearance, *_ in METALS:
     blocked = wires(drawn).sized(um(clearance))
     blocked += outlines(drawn).sized(um(clearance))
     blocked += everywhere((drawn[0], NO_FILL)) + everywhere(NO_METAL_FILL)
@@ -132,47 +136,100 @@ blocked += everywhere((1, NO_FILL)) + everywhere((5, NO_FILL))
 free["front"] = (inside - blocked).merged()
 print(f"fill.py: keep-outs taken  ({time.time() - started:.0f} s)")
 
+# ------------------------------------------------------------------
+# Fill procedure
+# ------------------------------------------------------------------
+# fill_region picks a grid origin of its own for each part of the
+# region, and the shapes of two neighboring parts can then lie closer
+# than the kit's fill space. Each pass is therefore placed in a scratch
+# cell, every shape too close to another of its pass or to an earlier
+# pass is dropped with its whole pattern, and only the rest goes into
+# the top cell. The next pass fills what is left, at that space from
+# the kept shapes, so the places of dropped shapes can still be used.
 
-def fill_cell(name, pair, box):
+scratch = db.Layout()
+scratch.dbu = dbu
+placed = {}
+
+
+def fill(region, name, shapes, pitch, spacing):
     cell = layout.create_cell(name)
-    cell.shapes(layer(pair)).insert(box)
-    return cell.cell_index()
-
-
-def fill(region, cell_index, box, pitch, remaining=None):
-    box = box.to_itype(dbu)
+    probe = scratch.create_cell(name)
+    holder = scratch.create_cell(f"{name}_holder")
+    for pair, box in shapes:
+        cell.shapes(layer(pair)).insert(box)
+        probe.shapes(scratch.layer(*pair)).insert(box)
+    footprint = probe.bbox()
     step = um(pitch)
-    margin = db.Vector(step - box.width(), step - box.height())
-    top.fill_region(region, cell_index, box, db.Vector(step, 0), db.Vector(0, step), None, remaining, margin, None)
+
+    # Slivers narrower than the pattern are taken out first, since
+    # fill_region is slow on them and can place nothing there.
+    half_width, half_height = footprint.width() // 2, footprint.height() // 2
+    fits = region.sized(-half_width, -half_height, 2).sized(half_width, half_height, 2)
+    holder.fill_region(fits, probe.cell_index(), footprint, db.Vector(step, 0), db.Vector(0, step), None)
+
+    # Shapes too close to each other or to earlier passes
+    new = {}
+    dropped = set()
+    for pair, box in shapes:
+        new[pair] = db.Region(holder.begin_shapes_rec(scratch.layer(*pair)))
+        new[pair].merged_semantics = False
+        space = um(spacing[pair])
+        earlier = placed.setdefault(pair, db.Region())
+        near = new[pair].space_check(space).first_edges() + new[pair].separation_check(earlier, space).first_edges()
+        offset = box.to_itype(dbu).p1
+        for shape in new[pair].overlapping(near.extended_in(1)).each():
+            corner = shape.bbox().p1 - offset
+            dropped.add((corner.x, corner.y))
+
+    gone = db.Region()
+    for x, y in dropped:
+        gone.insert(footprint.moved(x, y))
+    kept = db.Region()
+    for pair, _ in shapes:
+        good = new[pair].not_overlapping(gone)
+        placed[pair] += good
+        kept += good.sized(um(spacing[pair]))
+
+    # Whole arrays where nothing was dropped
+    for instance in holder.each_inst():
+        array = instance.cell_inst
+        corners = [(trans.disp.x, trans.disp.y) for trans in array.each_trans()]
+        if dropped.isdisjoint(corners):
+            top.insert(db.CellInstArray(cell.cell_index(), array.trans, array.a, array.b, array.na, array.nb))
+            continue
+        for x, y in corners:
+            if (x, y) not in dropped:
+                top.insert(db.CellInstArray(cell.cell_index(), db.Trans(x, y)))
+    return region - kept, len(dropped)
 
 
-def report(name, pair):
+def report(name, pair, dropped):
     area = db.Region(top.begin_shapes_rec(layer(pair))).area() * dbu * dbu
-    print(f"fill.py: {name:10s} {area / 1e6:8.4f} mm2 of fill  ({time.time() - started:.0f} s)")
+    print(f"fill.py: {name:10s} {area / 1e6:8.4f} mm2 of fill, {dropped} shapes dropped  ({time.time() - started:.0f} s)")
 
 
 # ------------------------------------------------------------------
 # Metal fill
 # ------------------------------------------------------------------
 
-for name, drawn, filler, (large, large_pitch), (small, small_pitch), clearance in METALS:
-    large_box = db.DBox(0, 0, large, large)
-    small_box = db.DBox(0, 0, small, small)
-    left = db.Region()
-    fill(free[name], fill_cell(f"fill_{name}_large", filler, large_box), large_box, large_pitch, left)
-    fill(left, fill_cell(f"fill_{name}_small", filler, small_box), small_box, small_pitch)
-    report(name, filler)
+for name, drawn, filler, clearance, space, squares in METALS:
+    region = free[name]
+    dropped = 0
+    for number, (size, pitch) in enumerate(squares):
+        square = db.DBox(0, 0, size, size)
+        region, count = fill(region, f"fill_{name}_{number}", [(filler, square)], pitch, {filler: space})
+        dropped += count
+    report(name, filler, dropped)
 
 # ------------------------------------------------------------------
 # Activ and GatPoly fill
 # ------------------------------------------------------------------
 
-unit = layout.create_cell("fill_Activ_GatPoly")
-unit.shapes(layer(ACTIV_FILL)).insert(ACTIV_BOX)
-unit.shapes(layer(GATPOLY_FILL)).insert(GATPOLY_BOX)
-fill(free["front"], unit.cell_index(), ACTIV_BOX + GATPOLY_BOX, UNIT)
-report("Activ", ACTIV_FILL)
-report("GatPoly", GATPOLY_FILL)
+unit = [(ACTIV_FILL, ACTIV_BOX), (GATPOLY_FILL, GATPOLY_BOX)]
+_, dropped = fill(free["front"], "fill_Activ_GatPoly", unit, UNIT, {ACTIV_FILL: ACTIV_SPACE, GATPOLY_FILL: GATPOLY_SPACE})
+report("Activ", ACTIV_FILL, dropped)
+report("GatPoly", GATPOLY_FILL, dropped)
 
 # ------------------------------------------------------------------
 # Output
