@@ -175,6 +175,35 @@ and to the runs of ``make model``.
      - Phase counter held at phase 0 while ``scan_en`` is low; the first pad clock edge
        after ``scan_en`` rises is group 0's.
      - Scan simulation of shift, capture, shift on the final netlist.
+   * - R21
+     - The SOF busy level of each ULPI link was decoded from ``bus_state`` and
+       ``sof_pending`` in front of its two-flop synchronizer, so it could glitch into core_clk.
+     - medium
+     - The level is a usb_clk flop loaded from the next state, the same value cycle for
+       cycle.
+     - Sign-off crossings check (synchronizer entry); bench runs unchanged.
+   * - R22
+     - The forwarded clock's output pad (``sg13g2_IOPadOut16mA`` into 10 pF) leaves 2.7 ns
+       after the data pads' output enable can switch at slow, so the enable broke output hold
+       at the PHY by up to 1.045 ns.
+     - high
+     - Delay cells in front of the pads' enable pins, placed by the one-corner hold stages.
+     - Output hold at every corner (sign-off).
+   * - R23
+     - In capture the ULPI inputs count from the clock edge at the pin and meet pad registers
+       clocked the tree latency later. Their hold wants about 3 ns of delay, which the same
+       pads' functional round trip (R13) cannot give up.
+     - high
+     - None yet. The flow leaves this capture hold unrepaired, and the conflict between the
+       pin-edge capture budget and R13 needs a decision (a later input strobe in capture, or a
+       test-mode path around the delay).
+     - Hold in capture at every corner (sign-off).
+   * - R24
+     - The workload bar of 57 MB/s a port exceeds what USB 2.0 framing carries with periodic
+       traffic held to 80% of a microframe (about 53.9 MB/s of payload with this mix).
+     - high
+     - None in the design. The bar needs a decision on the requirement.
+     - Bench ``workload`` (R5).
 
 Coverage by the testbench and runs
 ==================================
@@ -200,7 +229,8 @@ R8     bench ``spi``: ID at the earliest frame, after soft and mid-frame   pass
        resets
 R9     bench ``mbist``: BIST requested under traffic; wrapper assertion    pass
 R10    port skew in capture after the clock tree                           fail
-       capture arrival by domain (own report): spi 0.98 ns ahead of core   fail
+       capture arrival by domain (own report, second pass at global        fail
+       route): spi 0.91 ns ahead of core
 R11    SRAM clock tap 1.95 ns ahead of its pin registers at slow           pass
        hold at SRAM inputs at fast (sign-off)                              fail (-0.157)
 R12    floorplan check (orientation, halos, channels)                      pass
@@ -217,4 +247,9 @@ R19    bench: no drive while ``dir`` is high, checked at every edge        pass
        release constraint: two usb_clk periods in the SDC, not the 7 ns    open
        of the specification
 R20    ``make scan-shift``: shift, capture and shift on the final netlist  pass
+R21    sign-off crossings on a layout of the RTL of commit df62738         no run yet
+R22    func hold at slow after the hold stages (estimate, second pass)     +0.134 ns
+       output hold at every corner (sign-off)                              no run yet
+R23    hold in capture from the ULPI inputs (sign-off)                     open
+R24    bench ``workload``                                                  fail (56.28)
 =====  ==================================================================  ============
