@@ -197,3 +197,12 @@ ahead of core in capture (R10), because its root is not delayed in test mode.
 The early run of sign-off on this pass's placement (``signoff run --early``) passed sdc (40
 of 40), exceptions (3 of 3) and constrained, apart from the pending row of the crossing
 bounds into SCD pins, which nothing failed any more and which was removed.
+
+Layer reductions for a shorter route
+------------------------------------
+
+Detailed route took 78 minutes. Global route of this pass's tree database was tried again
+with the reductions that have halved detailed routing on other IHP designs (Metal2 0.65,
+Metal3 0.5, Metal4 and Metal5 0.15). It went into overflow iterations and had not
+converged after 20 minutes, when it was stopped (the stage's own reductions of 0.35, 0.25,
+0.1 and 0.1 finish in about 10 minutes with no overflow). The reductions stay as they are.
