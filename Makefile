@@ -72,12 +72,16 @@ $(BUILD)/3_place.odb: $(BUILD)/place.inputs
 $(BUILD)/4_1_cts.odb: $(BUILD)/cts.inputs
 	$(OPENROAD) -log $(BUILD)/4_1_cts.log flow/cts.tcl
 
-# Hold in the test modes, one session a mode
+# Hold in the test modes, one session a mode and corner. Inputs from
+# the pin edge meet registers the tree's latency later, which is
+# longest at slow, so shift and capture are repaired at both corners.
 $(BUILD)/4_2_shift.odb: $(BUILD)/shift.inputs
-	MODE=shift INPUT=$(BUILD)/4_1_cts.odb OUTPUT=$@ $(OPENROAD) -log $(BUILD)/4_2_shift.log flow/hold.tcl
+	MODE=shift CORNER=fast INPUT=$(BUILD)/4_1_cts.odb OUTPUT=$(BUILD)/4_2_shift_fast.odb $(OPENROAD) -log $(BUILD)/4_2_shift_fast.log flow/hold.tcl
+	MODE=shift CORNER=slow INPUT=$(BUILD)/4_2_shift_fast.odb OUTPUT=$@ $(OPENROAD) -log $(BUILD)/4_2_shift_slow.log flow/hold.tcl
 
 $(BUILD)/4_3_capture.odb: $(BUILD)/capture.inputs
-	MODE=capture INPUT=$(BUILD)/4_2_shift.odb OUTPUT=$@ $(OPENROAD) -log $(BUILD)/4_3_capture.log flow/hold.tcl
+	MODE=capture CORNER=fast INPUT=$(BUILD)/4_2_shift.odb OUTPUT=$(BUILD)/4_3_capture_fast.odb $(OPENROAD) -log $(BUILD)/4_3_capture_fast.log flow/hold.tcl
+	MODE=capture CORNER=slow INPUT=$(BUILD)/4_3_capture_fast.odb OUTPUT=$@ $(OPENROAD) -log $(BUILD)/4_3_capture_slow.log flow/hold.tcl
 
 $(BUILD)/4_4_mbist.odb: $(BUILD)/mbist.inputs
 	MODE=mbist INPUT=$(BUILD)/4_3_capture.odb OUTPUT=$@ $(OPENROAD) -log $(BUILD)/4_4_mbist.log flow/hold.tcl

@@ -5,6 +5,7 @@
     "rtl/sync_bit.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
+    "rtl/capture_mux.sv",
     "rtl/pad_in.sv",
     "rtl/pad_out.sv",
     "rtl/pad_inout.sv",

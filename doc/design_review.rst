@@ -100,7 +100,8 @@ and to the runs of ``make model``.
        against a port-skew bar of 0.6 ns.
      - medium
      - usb and spi roots balanced to the core insertion delay at every corner in test
-       modes.
+       modes, by buffer chains at the clock muxes' test inputs, sized after the tree from
+       each domain's mean arrival in capture at slow.
      - Sign-off port skew in capture; clock arrival report of each domain at three corners.
    * - R11
      - SRAM inputs need about 0.9 ns hold at slow and 0.35 ns at fast. Delay cells on every
@@ -194,9 +195,9 @@ and to the runs of ``make model``.
        clocked the tree latency later. Their hold wants about 3 ns of delay, which the same
        pads' functional round trip (R13) cannot give up.
      - high
-     - None yet. The flow leaves this capture hold unrepaired, and the conflict between the
-       pin-edge capture budget and R13 needs a decision (a later input strobe in capture, or a
-       test-mode path around the delay).
+     - Each ULPI input reaches its pad register through a capture mux whose test-mode
+       branch takes the hold delay. The functional branch stays direct. Shift and capture
+       hold are repaired at both corners.
      - Hold in capture at every corner (sign-off).
    * - R24
      - The workload bar of 57 MB/s a port exceeds what USB 2.0 framing carries with periodic

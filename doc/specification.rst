@@ -282,17 +282,19 @@ cycles), 46 ns inside the limit. The packet then needs one word every 7.7 core c
 the TX FIFO is kept at least two words ahead. The response needs no descriptor read,
 because each context holds its ready buffer pointer.
 
-Stage 1 is the register that every ULPI input (``dir``, ``nxt`` and the data bits) meets
-at its pad with no logic ahead of it, because the round trip leaves less than 1 ns after
-the input pad. The link decodes RX CMDs, received bytes, register read data and the
-turnaround from these registers, one cycle after the pins. It still answers ``nxt`` in
-the next cycle, as ULPI requires. The next byte and ``stp`` are prepared in registers for
-both values of ``nxt``, and the registered ``nxt`` selects between them behind the
-registers. Apart from its pad register, the raw ``nxt`` reaches only the drive request
-register, through one gate. When the PHY takes the bus, the raw ``dir`` turns the data
-output enable off at once, and the drive request falls at the second edge after ``dir``
-rises. This relies on the PHY holding ``dir`` high for at least two cycles (the
-turnaround and one byte).
+Stage 1 is the register that every ULPI input (``dir``, ``nxt`` and the data bits) meets at
+its pad with no logic ahead of it but a capture mux, because the round trip leaves less
+than 1 ns after the input pad. The capture mux passes the pad straight through in the
+functional and MBIST modes, and through a second branch in test mode, on which the flow
+places the hold delay that capture needs (section 9, R23). The link decodes RX CMDs,
+received bytes, register read data and the turnaround from these registers, one cycle after
+the pins. It still answers ``nxt`` in the next cycle, as ULPI requires. The next byte and
+``stp`` are prepared in registers for both values of ``nxt``, and the registered ``nxt``
+selects between them behind the registers. Apart from its pad register, the raw ``nxt``
+reaches only the drive request register, through one gate. When the PHY takes the bus, the
+raw ``dir`` turns the data output enable off at once, and the drive request falls at the
+second edge after ``dir`` rises. This relies on the PHY holding ``dir`` high for at least
+two cycles (the turnaround and one byte).
 
 Downstream, SOF is counted in usb_clk. ``usb_host`` sends SOF exactly every 7,500 usb_clk
 cycles, or 7,497 while a periodic backlog exists (section 4.4), so no crossing moves it.
@@ -624,10 +626,14 @@ The shift simulation shifts a pattern through every chain on the final netlist a
 checks every chain's output at the pads.
 
 The tester holds ``rst_n`` high in shift and capture. It times ``ulpi_a_data[k]`` and
-``ulpi_b_data[k]`` against the group clock of chain k, and every other pad against the group
-whose registers it meets. In capture, ``ulpi_d_dir`` reaches the downstream data pads'
-output enable through logic, as in the functional mode, so the test program strobes those
-pads one capture cycle after it applies ``ulpi_d_dir``.
+``ulpi_b_data[k]`` against the group clock of chain k, and every other pad against the
+group whose registers it meets. In capture, the data inputs count from the ``core_clk``
+edge at the pin, while their pad registers are clocked the tree's insertion delay later
+(about 4 ns at slow). The hold delay that this needs at the ULPI inputs sits on the
+test-mode branch of each capture mux, so the functional round trip does not carry it. In
+capture, ``ulpi_d_dir`` reaches the downstream data pads' output enable through logic, as
+in the functional mode, so the test program strobes those pads one capture cycle after it
+applies ``ulpi_d_dir``.
 
 Shift activity
 --------------
@@ -666,7 +672,8 @@ cells and 11,113 flops, 0.88 mm2. The floorplan sizes the core from the cell are
 the scan twins' area at 56% (55.4% on the row grid), which fixes the core at 1,814.40 um and the die at
 2,540.16 um. The tree and repair then take the utilization to about 65%, against the 0.85 mm2
 estimate above. An RTL change from here needs a reason from a report, a review finding or a
-failing test.
+failing test. The capture muxes at the 30 ULPI input registers were added after the freeze
+for R23.
 
 Supply pads
 -----------

@@ -21,18 +21,6 @@ read_views $corner $input
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 
-# In capture the ULPI inputs count from the clock edge at the pin, and
-# their pad registers are clocked the tree's latency later, so hold
-# there wants about 3 ns of delay. The same pads carry the functional
-# round trip, which has no such time to spare: repaired here, they took
-# twelve delay cells each and lost 5.4 ns of func setup at slow. Their
-# capture hold is left to sign-off and listed; the committed SDC is
-# unchanged.
-if {$mode eq "capture"} {
-  foreach port {a b d} {
-    set_false_path -hold -from [get_ports "ulpi_${port}_data* ulpi_${port}_dir ulpi_${port}_nxt"]
-  }
-}
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set_dont_use $dont_use
@@ -49,7 +37,9 @@ estimate_parasitics -placement
 # repair_timing leaves paths into ports alone, because the port nets
 # are not to be touched, and gave up on some scan-in paths. A delay
 # cell goes in front of each endpoint pin still short of hold, or of
-# the pad pins on the path where the endpoint is a port.
+# the pad pins on the path where the endpoint is a port. Behind a
+# capture mux it goes on the mux's test-mode input, so that the ULPI
+# round trip keeps its time.
 
 set db         [ord::get_db]
 set block      [ord::get_db_block]
@@ -73,8 +63,13 @@ for {set round 0} {$round < 4} {incr round} {
         }
       }
     } else {
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      dict set loads [list [$inst getName] [get_property $pin lib_pin_name]] 1
+      set inst   [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set driver [[[$inst findITerm [get_property $pin lib_pin_name]] getNet] getFirstOutput]
+      if {$driver ne "NULL" && [string match *capture.u_cell [[$driver getInst] getName]]} {
+        dict set loads [list [[$driver getInst] getName] A1] 1
+      } else {
+        dict set loads [list [$inst getName] [get_property $pin lib_pin_name]] 1
+      }
     }
   }
   if {![dict size $loads]} break

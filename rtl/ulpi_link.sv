@@ -7,6 +7,7 @@ module ulpi_link (
   input  logic        usb_rst_n,
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        test_mode,
 
   // ULPI pins
   input  logic        ulpi_dir,
@@ -131,6 +132,34 @@ module ulpi_link (
   // The pad registers reset low, because a flop that resets high has an
   // inverter at its D pin. reset_hold is high in reset and in the cycle
   // after it, and stands in for dir there, so that the bus stays busy.
+  // In capture the inputs change at the clock edge at the pin, and
+  // these registers are clocked the tree's latency later. Each input
+  // reaches its register through a test-mode branch that takes the
+  // hold delay, because the round trip has no time for it.
+  logic       dir_in;
+  logic       nxt_in;
+  logic [7:0] data_in;
+
+  capture_mux u_dir_capture (
+    .data      (ulpi_dir),
+    .test_mode (test_mode),
+    .captured  (dir_in)
+  );
+
+  capture_mux u_nxt_capture (
+    .data      (ulpi_nxt),
+    .test_mode (test_mode),
+    .captured  (nxt_in)
+  );
+
+  for (genvar k = 0; k < 8; k++) begin : g_data_capture
+    capture_mux u_capture (
+      .data      (ulpi_data_in[k]),
+      .test_mode (test_mode),
+      .captured  (data_in[k])
+    );
+  end
+
   always_ff @(posedge usb_clk or negedge usb_rst_n) begin
     if (!usb_rst_n) begin
       dir_q      <= 1'b0;
@@ -138,15 +167,15 @@ module ulpi_link (
       nxt_q      <= 1'b0;
       reset_hold <= 1'b1;
     end else begin
-      dir_q      <= ulpi_dir;
+      dir_q      <= dir_in;
       dir_qq     <= dir_q | reset_hold;
-      nxt_q      <= ulpi_nxt;
+      nxt_q      <= nxt_in;
       reset_hold <= 1'b0;
     end
   end
 
   always_ff @(posedge usb_clk) begin
-    data_q <= ulpi_data_in;
+    data_q <= data_in;
   end
 
   // The output enable falls straight from the dir pad, and rises only

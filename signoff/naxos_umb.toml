@@ -63,7 +63,7 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[timing.macro_pin]]
 name   = ["*u_cell/pad"]
-reason = "the board's 10 pF lies above the pads' own capacitance limit and inside their delay tables, which reach 30 pF"
+reason = "the board's 10 pF lies above the pads' own capacitance limit; the output pads' delay tables reach 15 to 30 pF, the bidirectional pads' 10 pF"
 
 # ------------------------------------------------------------------
 # Crossings
