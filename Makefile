@@ -37,7 +37,8 @@ $(BUILD)/global.inputs:    $(BUILD)/2_2_pdn.odb flow/place.tcl flow/settings.tcl
 $(BUILD)/scan.inputs:      $(BUILD)/3_1_global.odb flow/scan.tcl flow/settings.tcl flow/backend.tcl
 $(BUILD)/place.inputs:     $(BUILD)/3_2_scan.odb flow/repair.tcl flow/settings.tcl flow/backend.tcl $(SDC)
 $(BUILD)/cts.inputs:       $(BUILD)/3_place.odb flow/cts.tcl flow/settings.tcl flow/backend.tcl $(SDC)
-$(BUILD)/shift.inputs:     $(BUILD)/4_1_cts.odb flow/hold.tcl flow/settings.tcl flow/backend.tcl $(SDC)
+$(BUILD)/balance.inputs:   $(BUILD)/4_1_cts.odb flow/balance.tcl flow/settings.tcl flow/backend.tcl $(SDC)
+$(BUILD)/shift.inputs:     $(BUILD)/4_1_balance.odb flow/hold.tcl flow/settings.tcl flow/backend.tcl $(SDC)
 $(BUILD)/capture.inputs:   $(BUILD)/4_2_shift.odb flow/hold.tcl flow/settings.tcl flow/backend.tcl $(SDC)
 $(BUILD)/mbist.inputs:     $(BUILD)/4_3_capture.odb flow/hold.tcl flow/settings.tcl flow/backend.tcl $(SDC)
 $(BUILD)/func_slow.inputs: $(BUILD)/4_4_mbist.odb flow/hold.tcl flow/settings.tcl flow/backend.tcl $(SDC)
@@ -72,11 +73,14 @@ $(BUILD)/3_place.odb: $(BUILD)/place.inputs
 $(BUILD)/4_1_cts.odb: $(BUILD)/cts.inputs
 	$(OPENROAD) -log $(BUILD)/4_1_cts.log flow/cts.tcl
 
+$(BUILD)/4_1_balance.odb: $(BUILD)/balance.inputs
+	$(OPENROAD) -log $(BUILD)/4_1_balance.log flow/balance.tcl
+
 # Hold in the test modes, one session a mode and corner. Inputs from
 # the pin edge meet registers the tree's latency later, which is
 # longest at slow, so shift and capture are repaired at both corners.
 $(BUILD)/4_2_shift.odb: $(BUILD)/shift.inputs
-	MODE=shift CORNER=fast INPUT=$(BUILD)/4_1_cts.odb OUTPUT=$(BUILD)/4_2_shift_fast.odb $(OPENROAD) -log $(BUILD)/4_2_shift_fast.log flow/hold.tcl
+	MODE=shift CORNER=fast INPUT=$(BUILD)/4_1_balance.odb OUTPUT=$(BUILD)/4_2_shift_fast.odb $(OPENROAD) -log $(BUILD)/4_2_shift_fast.log flow/hold.tcl
 	MODE=shift CORNER=slow INPUT=$(BUILD)/4_2_shift_fast.odb OUTPUT=$@ $(OPENROAD) -log $(BUILD)/4_2_shift_slow.log flow/hold.tcl
 
 $(BUILD)/4_3_capture.odb: $(BUILD)/capture.inputs

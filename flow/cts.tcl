@@ -223,74 +223,7 @@ foreach clock {core_clk usb_clk} {
     estimate_parasitics -placement
   }
 }
-
-# ------------------------------------------------------------------
-# Test clock balance
-# ------------------------------------------------------------------
-# In the test modes the usb and spi trees take the core_clk pad through
-# their muxes. The spi tree is far shorter than the core tree, so a
-# chain of buffers at each mux's test input brings its domain's mean
-# arrival in capture to the core mean. The functional input is not
-# touched.
-
-set usb_members [dict keys [slow_arrivals usb_clk]]
-set spi_members [dict keys [slow_arrivals spi_sclk]]
-read_sdc constraints/capture.sdc
-estimate_parasitics -placement
-
-proc mean_of {arrivals members} {
-  set times [lmap iterm $members {dict get $arrivals $iterm}]
-  expr {[::tcl::mathop::+ {*}$times] / [llength $times]}
-}
-
-set test_delayed 0
-for {set round 0} {$round < 2} {incr round} {
-  set arrivals [slow_arrivals core_clk]
-  set other {}
-  foreach {domain members} [list usb $usb_members spi $spi_members] {
-    set other [concat $other $members]
-    dict set means $domain [mean_of $arrivals $members]
-  }
-  set core_members [lmap iterm [dict keys $arrivals] {
-    if {$iterm in $other} continue
-    set iterm
-  }]
-  set core_mean [mean_of $arrivals $core_members]
-  puts $balance_report [format "capture round %d: core %.3f ns, usb %.3f ns, spi %.3f ns" \
-    $round $core_mean [dict get $means usb] [dict get $means spi]]
-  set changed 0
-  foreach domain {usb spi} {
-    set shortfall [expr {$core_mean - [dict get $means $domain]}]
-    set stages [expr {int(round($shortfall / $stage_delay))}]
-    if {$shortfall < 0.1 || $stages < 1} continue
-    set mux  [$block findInst u_clock_reset.u_${domain}_clock_mux.u_cell]
-    set test [$mux findITerm A1]
-    set source [$test getNet]
-    $test disconnect
-    lassign [$mux getLocation] x y
-    for {set stage 0} {$stage < $stages} {incr stage} {
-      set buffer [odb::dbInst_create $block $delay_master clock_test_delay_$test_delayed]
-      set output [odb::dbNet_create $block clock_test_delay_net_$test_delayed]
-      $output setSigType CLOCK
-      [$buffer findITerm A] connect $source
-      [$buffer findITerm X] connect $output
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      set source $output
-      incr test_delayed
-    }
-    $test connect $source
-    puts $balance_report [format "  %s mux test input: %d stages" $domain $stages]
-    set changed 1
-  }
-  if {!$changed} break
-  global_connect
-  detailed_placement
-  estimate_parasitics -placement
-}
 close $balance_report
-read_sdc constraints/func.sdc
-estimate_parasitics -placement
 
 # ------------------------------------------------------------------
 # Clock slew at the registers

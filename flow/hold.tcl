@@ -21,6 +21,14 @@ read_views $corner $input
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 
+# The ULPI input nets carry the round trip and the raw dir and nxt
+# logic, so repair never delays them. Hold delay for capture goes on
+# the capture muxes' test inputs, and for shift on the scan data pins.
+foreach port [get_ports {ulpi_*_data* ulpi_*_dir ulpi_*_nxt}] {
+  set pad [pad_inst [get_full_name $port]]
+  set_dont_touch [get_nets -of_objects [get_pins [$pad getName]/p2c]]
+}
+
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set_dont_use $dont_use
@@ -45,14 +53,21 @@ set db         [ord::get_db]
 set block      [ord::get_db_block]
 set delay_cell [$db findMaster sg13g2_dlygate4sd3_1]
 set delayed    0
-for {set round 0} {$round < 4} {incr round} {
+
+# A miss takes a chain sized from its slack, with each cell counted a
+# little slower than it is, so that a chain never overshoots by much.
+set cell_delay [dict get {fast 0.4 slow 0.75} $corner]
+set chain_max  12
+for {set round 0} {$round < 6} {incr round} {
   set loads {}
   set endpoints {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 \
                       -endpoint_path_count 1 -slack_max 0.0] {
-    lappend endpoints [get_property $path_end endpoint]
+    lappend endpoints [list [get_property $path_end endpoint] [get_property $path_end slack]]
   }
-  foreach pin $endpoints {
+  foreach endpoint $endpoints {
+    lassign $endpoint pin slack
+    set cells [expr {min($chain_max, max(1, int(ceil(($hold_margin - $slack) / $cell_delay))))}]
     if {[get_property $pin is_port]} {
       set pad [pad_inst [get_full_name $pin]]
       foreach iterm [$pad getITerms] {
@@ -66,34 +81,36 @@ for {set round 0} {$round < 4} {incr round} {
       set inst   [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       set driver [[[$inst findITerm [get_property $pin lib_pin_name]] getNet] getFirstOutput]
       if {$driver ne "NULL" && [string match *capture.u_cell [[$driver getInst] getName]]} {
-        dict set loads [list [[$driver getInst] getName] A1] 1
+        dict set loads [list [[$driver getInst] getName] A1] $cells
       } else {
-        dict set loads [list [$inst getName] [get_property $pin lib_pin_name]] 1
+        dict set loads [list [$inst getName] [get_property $pin lib_pin_name]] $cells
       }
     }
   }
   if {![dict size $loads]} break
-  foreach key [dict keys $loads] {
+  dict for {key cells} $loads {
     lassign $key name pin_name
     set inst  [$block findInst $name]
     set iterm [$inst findITerm $pin_name]
-    set net   [$iterm getNet]
-    if {$net eq "NULL"} continue
-    set cell  [odb::dbInst_create $block $delay_cell hold_delay_${mode}_${corner}_${round}_$delayed]
-    set wire  [odb::dbNet_create $block hold_delay_net_${mode}_${corner}_${round}_$delayed]
-    [$cell findITerm A] connect $net
-    [$cell findITerm X] connect $wire
-    $iterm disconnect
-    $iterm connect $wire
-    set anchor $inst
-    set driver [$net getFirstOutput]
-    if {[string match sg13g2_IOPad* [[$inst getMaster] getName]] && $driver ne "NULL"} {
-      set anchor [$driver getInst]
+    for {set count 0} {$count < $cells} {incr count} {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} break
+      set cell [odb::dbInst_create $block $delay_cell hold_delay_${mode}_${corner}_${round}_$delayed]
+      set wire [odb::dbNet_create $block hold_delay_net_${mode}_${corner}_${round}_$delayed]
+      [$cell findITerm A] connect $net
+      [$cell findITerm X] connect $wire
+      $iterm disconnect
+      $iterm connect $wire
+      set anchor $inst
+      set driver [$net getFirstOutput]
+      if {[string match sg13g2_IOPad* [[$inst getMaster] getName]] && $driver ne "NULL"} {
+        set anchor [$driver getInst]
+      }
+      lassign [$anchor getLocation] x y
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      incr delayed
     }
-    lassign [$anchor getLocation] x y
-    $cell setLocation $x $y
-    $cell setPlacementStatus PLACED
-    incr delayed
   }
   puts "hold delay cells, round $round: [dict size $loads]"
   global_connect
