@@ -7,6 +7,7 @@
 include flow/config.mk
 include model/model.mk
 -include flow/finish.mk
+-include flow/views.mk
 -include scripts/sim.mk
 -include scripts/reports.mk
 export THREADS
@@ -170,7 +171,7 @@ check:
 OWN_CHECKS := scan-shift mbist-gate physical-report shift-ir xcheck
 OWN_CPUS   ?= 8-14
 
-signoff: gds
+signoff: gds views
 	$(MAKE) -k -j 2 signoff-run own-checks
 
 signoff-run:

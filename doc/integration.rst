@@ -69,18 +69,32 @@ edge. The memory BIST is run over SPI as the specification describes (section 8)
 Hand-off views
 ==============
 
-The hand-off holds the views below, built from one checkout by make.
+The hand-off holds the views below. ``make gds`` builds the GDS in build/flow, and
+``make views`` builds the others in build/views from the final database.
 
-=====================  =================================================================
-View                   Content
-=====================  =================================================================
-GDS                    full chip with pad ring, seal ring and fill
-LEF                    abstract of ``naxos_umb`` with pins and blockages
-Liberty                timing model of ``naxos_umb`` at the slow, typical and fast corners
-Netlist                final Verilog netlist with the pad ring and scan chains
-SPEF                   extracted parasitics at each corner
-SDC                    one constraint set per mode (func, mbist, capture, shift)
-=====================  =================================================================
+=====================  ==========================  ==============================================
+View                   File                        Content
+=====================  ==========================  ==============================================
+GDS                    6_final.gds                 full chip with pad ring, seal ring and fill
+LEF                    naxos_umb.lef               abstract with the bond pads as pins
+Liberty                naxos_umb_slow.lib,         timing model in the functional mode, one
+                       naxos_umb_fast.lib          file for each signed-off corner
+Netlist                naxos_umb.v                 final Verilog netlist without filler cells
+SPEF                   naxos_umb.spef              parasitics extracted from the routed layout
+SDC                    naxos_umb_MODE.sdc          constraints of func, mbist, capture and shift
+=====================  ==========================  ==============================================
+
+The LEF blocks every metal layer from the bond pads inwards. Each signal pin is its 70 um
+bond pad on TopMetal2. VDD and VSS carry the core grid's TopMetal1 and TopMetal2 stripes as
+pin shapes besides their pads, because the grid is defined with pins on those layers. The
+supplies are bonded at the pads only.
+
+The Liberty models are written from the extracted parasitics, with the clock pads driven at
+the board's 2 ns transition. The ULPI data pins are inouts that carry both their setup and
+hold checks and their output arcs. The forwarded clocks (``ulpi_a_clk``, ``ulpi_b_clk``,
+``ulpi_d_clk``) are outputs timed from usb_clk, so the board defines them as
+generated clocks of its own. The kit's extraction rules hold one process corner, so the
+same SPEF serves both corners.
 
 Figures that rest on an abstract or typical-only SRAM model are marked as estimates in the
 run records.
