@@ -21,13 +21,43 @@ read_views $corner $input
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 
-# The ULPI input nets carry the round trip and the raw dir and nxt
-# logic, so repair never delays them. Hold delay for capture goes on
-# the capture muxes' test inputs, and for shift on the scan data pins.
+# ------------------------------------------------------------------
+# ULPI input cone
+# ------------------------------------------------------------------
+# The nets from the ULPI input pads through logic to the first
+# registers and pads carry the round trip and the raw dir and nxt, so
+# repair never delays them. Capture delay goes on the capture muxes'
+# test inputs, and other delay where a path enters the cone.
+
+set block      [ord::get_db_block]
+set cone_nets  {}
+set cone_insts {}
+set nets {}
 foreach port [get_ports {ulpi_*_data* ulpi_*_dir ulpi_*_nxt}] {
-  set pad [pad_inst [get_full_name $port]]
-  set_dont_touch [get_nets -of_objects [get_pins [$pad getName]/p2c]]
+  lappend nets [[[pad_inst [get_full_name $port]] findITerm p2c] getNet]
 }
+while {[llength $nets]} {
+  set net  [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  if {[dict exists $cone_nets [$net getName]]} continue
+  dict set cone_nets [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst   [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || [string match sg13g2_IOPad* [$master getName]]} continue
+    dict set cone_insts [$inst getName] 1
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+}
+foreach name [dict keys $cone_nets] {
+  set_dont_touch [get_nets $name]
+}
+puts "ULPI input cone: [dict size $cone_nets] nets, [dict size $cone_insts] cells"
 
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $signal_layers
@@ -45,8 +75,9 @@ estimate_parasitics -placement
 # repair_timing leaves paths into ports alone, because the port nets
 # are not to be touched, and gave up on some scan-in paths. A delay
 # cell goes in front of each endpoint pin still short of hold, or of
-# the pad pins on the path where the endpoint is a port. Behind a
-# capture mux it goes on the mux's test-mode input, so that the ULPI
+# the pad pins on the path where the endpoint is a port. On a path
+# through a capture mux it goes on the mux's test input, and on a path
+# into the ULPI input cone where the path enters it, so that the ULPI
 # round trip keeps its time.
 
 set db         [ord::get_db]
@@ -61,14 +92,50 @@ set chain_max  12
 for {set round 0} {$round < 6} {incr round} {
   set loads {}
   set endpoints {}
+  set raw_misses 0
   foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 \
                       -endpoint_path_count 1 -slack_max 0.0] {
-    lappend endpoints [list [get_property $path_end endpoint] [get_property $path_end slack]]
+    lappend endpoints [list [get_property $path_end endpoint] [get_property $path_end slack] [[$path_end path] pins]]
   }
   foreach endpoint $endpoints {
-    lassign $endpoint pin slack
+    lassign $endpoint pin slack path_pins
     set cells [expr {min($chain_max, max(1, int(ceil(($hold_margin - $slack) / $cell_delay))))}]
-    if {[get_property $pin is_port]} {
+
+    # A capture mux's test input on the path takes the delay
+    set target {}
+    foreach path_pin $path_pins {
+      if {[get_property $path_pin is_port]} continue
+      set cell [[sta::sta_to_db_inst [get_cells -of_objects $path_pin]] getName]
+      if {[string match *capture.u_cell $cell] && [get_property $path_pin lib_pin_name] eq "A1"} {
+        set target [list $cell A1]
+        break
+      }
+    }
+
+    # Else the first pin where the path enters the cone, unless the
+    # path starts in it
+    set raw 0
+    if {![llength $target]} {
+      foreach path_pin [lreverse $path_pins] {
+        if {[get_property $path_pin direction] ne "input" || [get_property $path_pin is_port]} continue
+        set cell [[sta::sta_to_db_inst [get_cells -of_objects $path_pin]] getName]
+        if {![dict exists $cone_insts $cell]} continue
+        set net [[[[$block findInst $cell] findITerm [get_property $path_pin lib_pin_name]] getNet] getName]
+        if {[dict exists $cone_nets $net]} {
+          set raw 1
+        } else {
+          set target [list $cell [get_property $path_pin lib_pin_name]]
+        }
+        break
+      }
+    }
+    if {$raw} {
+      incr raw_misses
+      continue
+    }
+    if {[llength $target]} {
+      dict set loads $target $cells
+    } elseif {[get_property $pin is_port]} {
       set pad [pad_inst [get_full_name $pin]]
       foreach iterm [$pad getITerms] {
         if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
@@ -78,13 +145,8 @@ for {set round 0} {$round < 6} {incr round} {
         }
       }
     } else {
-      set inst   [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      set driver [[[$inst findITerm [get_property $pin lib_pin_name]] getNet] getFirstOutput]
-      if {$driver ne "NULL" && [string match *capture.u_cell [[$driver getInst] getName]]} {
-        dict set loads [list [[$driver getInst] getName] A1] $cells
-      } else {
-        dict set loads [list [$inst getName] [get_property $pin lib_pin_name]] $cells
-      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      dict set loads [list [$inst getName] [get_property $pin lib_pin_name]] $cells
     }
   }
   if {![dict size $loads]} break
@@ -97,10 +159,13 @@ for {set round 0} {$round < 6} {incr round} {
       if {$net eq "NULL"} break
       set cell [odb::dbInst_create $block $delay_cell hold_delay_${mode}_${corner}_${round}_$delayed]
       set wire [odb::dbNet_create $block hold_delay_net_${mode}_${corner}_${round}_$delayed]
+      set kept [$net isDoNotTouch]
+      $net setDoNotTouch 0
       [$cell findITerm A] connect $net
       [$cell findITerm X] connect $wire
       $iterm disconnect
       $iterm connect $wire
+      $net setDoNotTouch $kept
       set anchor $inst
       set driver [$net getFirstOutput]
       if {[string match sg13g2_IOPad* [[$inst getMaster] getName]] && $driver ne "NULL"} {
@@ -112,7 +177,7 @@ for {set round 0} {$round < 6} {incr round} {
       incr delayed
     }
   }
-  puts "hold delay cells, round $round: [dict size $loads]"
+  puts "hold delay cells, round $round: [dict size $loads] places, $raw_misses misses from a raw ULPI input"
   global_connect
   detailed_placement
   estimate_parasitics -placement

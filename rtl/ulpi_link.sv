@@ -769,7 +769,7 @@ module ulpi_link (
       data_taken_q  <= data_taken;
       data_hold_q   <= data_hold;
       stop_q        <= stop_taken;
-      drive_request <= ulpi_nxt ? drive_taken : drive_hold;
+      drive_request <= nxt_in ? drive_taken : drive_hold;
     end
   end
 
