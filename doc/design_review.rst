@@ -229,7 +229,7 @@ R7     bench ``echo``: echo device with the watchdog                       pass
 R8     bench ``spi``: ID at the earliest frame, after soft and mid-frame   pass
        resets
 R9     bench ``mbist``: BIST requested under traffic; wrapper assertion    pass
-R10    port skew in capture after the clock tree                           fail
+R10    port skew in capture (sign-off, a8a0b15 flow)                       fail (1.089)
        capture arrival by domain (own report, second pass at global        fail
        route): spi 0.91 ns ahead of core
 R11    SRAM clock tap 1.95 ns ahead of its pin registers at slow           pass
@@ -251,6 +251,6 @@ R20    ``make scan-shift``: shift, capture and shift on the final netlist  pass
 R21    sign-off crossings on a layout of the RTL of commit df62738         no run yet
 R22    func hold at slow after the hold stages (estimate, second pass)     +0.134 ns
        output hold at every corner (sign-off)                              no run yet
-R23    hold in capture from the ULPI inputs (sign-off)                     open
+R23    hold in capture from the ULPI inputs (sign-off, a8a0b15 flow)       fail (-3.767)
 R24    bench ``workload``                                                  fail (56.28)
 =====  ==================================================================  ============

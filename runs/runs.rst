@@ -23,6 +23,8 @@ Date        Commit    Stage reached           WNS (ns)     TNS (ns)  Hold      O
 2026-12-24  12bc5c0   placement, scan         +0.043       0.000     \-        \-          \-        1.149      2026-12-24_second_pass.rst
 2026-12-24  12bc5c0   global route            -0.291       -2.427    -0.007    0           \-        1.349      2026-12-24_second_pass.rst
 2026-12-24  12bc5c0   detailed route, lost    \-           \-        \-        0           1         \-         2026-12-24_second_pass.rst
+2026-12-24  a8a0b15   detailed route, GDS     -0.734       \-        -3.767    0           0         1.350      2026-12-24_third_pass.rst
+2026-12-24  c04d3ea   global route, stopped   \-           \-        \-        open        \-        \-         2026-12-24_third_pass.rst
 ==========  ========  ======================  ===========  ========  ========  ==========  ========  =========  ====================================
 
 Area is the standard-cell area at that stage, without the ten SRAMs (0.779 mm2) and pads. The
@@ -32,3 +34,8 @@ figure the router's own check. The clock tree trials ran on the first pass's pla
 stopped before repair. The second pass's global-route WNS is a ULPI input in a two-corner
 session, where its forwarded clock takes the slow latency at the fast corner; its lost
 detailed route left one violation.
+
+The a8a0b15 row is sign-off's whole run on the second pass's placement and tree, routed again
+with the saved antenna rounds: WNS is func at slow, hold the worst of every mode (capture
+at slow), and DRC the kit's decks on the filled GDS. The c04d3ea row's global route did not
+converge and was stopped.

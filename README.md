@@ -12,10 +12,12 @@ SRAMs in a 68-pad ring, at 115 MHz.
 The picture shows the routed layout of the first pass, recorded in
 runs/2026-12-23_scan_to_route.rst (commit c5bb877), with its seal ring: the two payload bank
 columns, the descriptor SRAMs in the lower centre and the pad ring. The second pass (commit
-12bc5c0, runs/2026-12-24_second_pass.rst) reached detailed route and lost its database at
-the antenna round; runs/placed.png shows its placement.
+12bc5c0, runs/2026-12-24_second_pass.rst) was routed again with the flow of commit a8a0b15
+and signed off as a whole run (runs/2026-12-24_third_pass.rst); runs/placed.png shows its
+placement. The current flow (commit c04d3ea) has not been routed: its global route did not
+converge.
 
-The design is **not signed off**. It has been taken twice from RTL to a sealed, filled
+The design is **not signed off**. It has been taken three times from RTL to a sealed, filled
 GDS. The misses of the last sign-off run are listed in `signoff/pending` and in the run
 record. RTL freeze is declared at commit df62738 (section Status).
 
@@ -26,8 +28,8 @@ the run that made it.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at slow 1.08 V 125 C | 8.695 ns in every mode | sign-off, extracted: func and mbist -3.278 ns, capture -5.712 ns, shift -11.641 ns. Second pass at global route (estimate): every core_clk path met, worst ULPI input -0.291 ns | first pass, c5bb877; second pass, 12bc5c0 |
-| Hold at every corner | no violation | sign-off: ULPI output enables -1.045 ns, SRAM inputs -0.157 ns at fast, shift -0.333 ns, capture -0.472 ns. Second pass after its hold stages (estimate): func +0.134 ns slow, +0.036 ns fast, shift +0.029 ns, capture +0.050 ns, mbist +0.036 ns; capture hold from the ULPI inputs left open | first pass, c5bb877; second pass, 12bc5c0 |
+| Core clock, setup at slow 1.08 V 125 C | 8.695 ns in every mode | sign-off, extracted: func and mbist -0.734 ns (32 endpoints), shift -2.276 ns at the ulpi_d_dir feedthrough; first pass -3.278 ns | routed second pass, a8a0b15 flow |
+| Hold at every corner | no violation | sign-off: capture -3.767 ns at the ULPI inputs (R23, unrepaired in that flow), shift -0.496 ns at slow, ULPI output enables -0.081 ns, one SRAM input -0.023 ns at fast | routed second pass, a8a0b15 flow |
 | Cells | about 31,000 | 49,789 synthesized, 11,113 flops (EP_CONTEXTS = 16) | second pass, 12bc5c0 |
 | Core utilization | 56% | 55.4% at the floorplan, 64.7% at global route | second pass, 12bc5c0 |
 | Die | square, small | 2,540.16 um (core 1,814.40 um) | second pass, 12bc5c0 |
@@ -41,7 +43,7 @@ the run that made it.
 | Shift groups | a quarter of the scan flops each, within 10% | 24.7, 25.7, 26.3, 23.2% of 11,111 | second pass, 12bc5c0 |
 | Hold buffers | under 8% of standard-cell area | 4.32% (3,566 buffers) at global route, 0.42% on SRAM inputs | second pass, 12bc5c0 |
 | Scan shift and BIST of ten SRAMs on the final netlist | pass | pass on the first pass's netlist; the second pass has no final netlist | first pass, c5bb877 |
-| DRC, LVS, antennas, density | clean | first pass: LVS pass, router 0 violations, 47 antenna nets, Metal2 density under 35% and 75 fill spacing markers, main deck not finished. Second pass: router 1 violation after 57 iterations, 56 antenna nets, database lost at the antenna round | first pass, c5bb877; second pass, 12bc5c0 |
+| DRC, LVS, antennas, density | clean | sign-off: DRC clean with the kit's main, density and fill decks, antennas clean, LVS one short (VDD on Metal5 against an SRAM input net, the router's last violation) | routed second pass, a8a0b15 flow |
 
 ## Status
 
