@@ -13,7 +13,7 @@ include model/model.mk
 export THREADS
 export TMPDIR := /tmp
 
-.PHONY: signoff-run own-checks all synth floorplan pdn scan place cts grt route final signoff xcheck early picture check-floorplan check-floorplan-bad check-scan-enable-bad check-supply-bad check FORCE
+.PHONY: signoff-run own-checks all synth floorplan pdn scan place cts grt route final signoff xcheck early picture congestion check-floorplan check-floorplan-bad check-scan-enable-bad check-supply-bad check FORCE
 all: place
 
 # ------------------------------------------------------------------
@@ -111,6 +111,11 @@ $(BUILD)/6_final.odb: $(BUILD)/final.inputs
 runs/placed.png: $(BUILD)/3_place.odb flow/picture.py
 	klayout -zz -r flow/picture.py
 
+runs/congestion.png: $(BUILD)/5_1_grt.odb flow/congestion_picture.py
+	python3 flow/congestion_picture.py --guide $(BUILD)/5_1_grt.guide --def $(BUILD)/3_place.def \
+	  --report $(BUILD)/reports/grt_congestion_map.txt --out $@
+	cat $(BUILD)/reports/grt_congestion_map.txt
+
 synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_1_floorplan.odb
 pdn:       $(BUILD)/2_2_pdn.odb
@@ -121,6 +126,7 @@ grt:       $(BUILD)/5_1_grt.odb
 route:     $(BUILD)/5_2_route.odb
 final:     $(BUILD)/6_final.odb
 picture:   runs/placed.png
+congestion: runs/congestion.png
 
 # ------------------------------------------------------------------
 # Checks

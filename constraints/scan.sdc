@@ -29,10 +29,13 @@ if {$::naxos_mode eq "capture"} {
   set_input_delay  -clock core_clk -min 0.0 $data_inputs
   set_output_delay -clock core_clk -max 9.0 $data_outputs
   set_output_delay -clock core_clk -min 0.0 $data_outputs
+}
 
-  # ulpi_d_dir gates the downstream data pads' output enable directly,
-  # as in func, through two pads (about 4.5 ns at slow). The test program
-  # strobes those data pads one capture cycle after it applies dir.
+# ulpi_d_dir gates the downstream data pads' output enable directly,
+# as in func, through two pads (about 4.5 ns at slow). The test program
+# strobes those data pads one capture or shift cycle after it applies
+# dir, so the path gets 40 ns in both test modes.
+if {$::naxos_mode in {capture shift}} {
   set_max_delay 40.0 -from [get_ports ulpi_d_dir] -to [get_ports ulpi_d_data*]
 }
 
@@ -142,8 +145,10 @@ if {$::naxos_mode ne "shift" && [llength $scan_data]} {
 
   # A scan-in pad's path counts from its forwarded clock's latency and
   # input delay, together about 16 ns at slow, so it is bounded to two
-  # usb_clk periods
-  set_max_delay [expr {2 * $usb_period}] -ignore_clock_latency -from $data_inputs -to $scan_data
+  # usb_clk periods. The bound names no port, because an input under a
+  # -from exception counts as asynchronous in the crossing search, and
+  # the bound above takes every path from a register.
+  set_max_delay [expr {2 * $usb_period}] -ignore_clock_latency -to $scan_data
 
   # SCD is never captured outside shift, so no hold check
   set_false_path -hold -to $scan_data

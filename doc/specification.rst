@@ -631,9 +631,9 @@ group whose registers it meets. In capture, the data inputs count from the ``cor
 edge at the pin, while their pad registers are clocked the tree's insertion delay later
 (about 4 ns at slow). The hold delay that this needs at the ULPI inputs sits on the
 test-mode branch of each capture mux, so the functional round trip does not carry it. In
-capture, ``ulpi_d_dir`` reaches the downstream data pads' output enable through logic, as
-in the functional mode, so the test program strobes those pads one capture cycle after it
-applies ``ulpi_d_dir``.
+capture and shift, ``ulpi_d_dir`` reaches the downstream data pads' output enable through
+logic, as in the functional mode, so the test program strobes those pads one cycle after
+it applies ``ulpi_d_dir``. The path is given 40 ns in both modes.
 
 Shift activity
 --------------
@@ -685,6 +685,25 @@ candidates are the free slots of the west, east and south edges nearest the payl
 columns and ``usb_host``. Each candidate is evaluated with the full grid at 1.25 times the
 heaviest load of each mode. This is the pad assignment for a given pad count of
 contribution 3 of "Research on Power Integrity Issues in Deep Sub-micron Chip Design".
+
+Power grid
+----------
+
+The core grid and the SRAM grids are drawn as in the following table. Every pitch is that
+of one net, and VDD and VSS alternate at half of it.
+
+=========  ====================  =========  =========  ======================================
+Layer      Use                   Width      Pitch      Direction
+=========  ====================  =========  =========  ======================================
+TopMetal1  core ring, straps     10 / 4 um  60 um      north to south
+TopMetal2  core ring, straps     10 / 4 um  60 um      east to west
+Metal1     standard-cell rails   0.44 um    row        east to west
+Metal5     SRAM grid             2 um       30 um      east to west, over each SRAM only
+=========  ====================  =========  =========  ======================================
+
+An SRAM's supply pins run north to south on Metal4, and the Metal5 stripes join them to
+TopMetal1. Metal5 is the only routing layer over an SRAM, so the stripes there are kept
+15 um apart. At 6 um apart they left global routing no capacity over the SRAMs.
 
 IR budget
 ---------

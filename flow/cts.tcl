@@ -129,6 +129,54 @@ dict for {key pins} $sram_trunks {
   }
 }
 
+# ------------------------------------------------------------------
+# Clock fanout
+# ------------------------------------------------------------------
+# The second pass's tree left a group root buffer with 16 loads, over
+# the kit's limit of 8. The loads of such a buffer are split by x into
+# groups of eight, each behind a new buffer of the driver's size, so
+# that all of them gain the same stage.
+
+set fanout_limit 8
+set fanout_split 0
+set wide_drivers {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] ""]
+  if {[llength $loads] > $fanout_limit} {
+    lappend wide_drivers [list $inst $net $loads]
+  }
+}
+foreach wide $wide_drivers {
+  lassign $wide inst net loads
+  set sorted [lsort -integer -index 1 [lmap iterm $loads {list $iterm [lindex [[$iterm getInst] getLocation] 0]}]]
+  for {set first 0} {$first < [llength $sorted]} {incr first $fanout_limit} {
+    set group  [lrange $sorted $first [expr {$first + $fanout_limit - 1}]]
+    set buffer [odb::dbInst_create $block [$inst getMaster] clock_fanout_buffer_$fanout_split]
+    set output [odb::dbNet_create $block clock_fanout_net_$fanout_split]
+    $output setSigType CLOCK
+    set x 0
+    set y 0
+    foreach load $group {
+      set iterm [lindex $load 0]
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr fanout_split
+  }
+  puts "clock fanout: [$inst getName] drove [llength $loads] loads"
+}
+global_connect
+
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 

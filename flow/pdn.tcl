@@ -36,10 +36,14 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 # ------------------------------------------------------------------
 # An SRAM's supply pins (VDD!, VDDARRAY!, VSS!) run vertical on Metal4,
 # so horizontal Metal5 stripes cross them and reach up to TopMetal1.
+# Metal5 is the only routing layer over an SRAM. Stripes every 6 um
+# left global route no capacity there, and the nets that spill out of
+# the bank channels overflowed over the SRAMs, so the stripes are
+# spread to 15 um.
 
 foreach macro $macros {
   define_pdn_grid -name $macro -macro -cells $macro -voltage_domains CORE
-  add_pdn_stripe -grid $macro -layer Metal5 -width 2.0 -pitch 12.0 -offset 4.0
+  add_pdn_stripe -grid $macro -layer Metal5 -width 2.0 -pitch 30.0 -offset 4.0
   add_pdn_connect -grid $macro -layers {Metal4 Metal5}
   add_pdn_connect -grid $macro -layers {Metal5 TopMetal1}
 }
