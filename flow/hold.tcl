@@ -47,9 +47,9 @@ while {[llength $nets]} {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master isSequential] || [string match sg13g2_IOPad* [$master getName]]} continue
     dict set cone_insts [$inst getName] 1
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend nets [$output getNet]
+    foreach driven [$inst getITerms] {
+      if {[$driven isOutputSignal] && [$driven getNet] ne "NULL"} {
+        lappend nets [$driven getNet]
       }
     }
   }
