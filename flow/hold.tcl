@@ -129,6 +129,13 @@ for {set round 0} {$round < 6} {incr round} {
         break
       }
     }
+    # A scan-in path leaves the cone for an SCD pin, which only the
+    # shift uses, so its delay goes in front of that pin
+    if {$raw && [get_property $pin lib_pin_name] eq "SCD"} {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set target [list [$inst getName] SCD]
+      set raw 0
+    }
     if {$raw} {
       incr raw_misses
       continue
@@ -149,7 +156,10 @@ for {set round 0} {$round < 6} {incr round} {
       dict set loads [list [$inst getName] [get_property $pin lib_pin_name]] $cells
     }
   }
-  if {![dict size $loads]} break
+  if {![dict size $loads]} {
+    puts "hold delay cells, round $round: none placed, $raw_misses misses from a raw ULPI input"
+    break
+  }
   dict for {key cells} $loads {
     lassign $key name pin_name
     set inst  [$block findInst $name]
