@@ -26,6 +26,11 @@ all: place
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := $(wildcard constraints/*.sdc)
 
+# Each stage reads one mode's file, which sources the shared ones
+MODE_SDC   := $(addprefix constraints/,func.sdc mbist.sdc capture.sdc shift.sdc)
+SHARED_SDC := $(filter-out $(MODE_SDC),$(SDC))
+FUNC_SDC   := constraints/func.sdc $(SHARED_SDC)
+
 $(BUILD)/%.inputs: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
@@ -34,17 +39,17 @@ $(BUILD)/%.inputs: FORCE
 $(BUILD)/synth.inputs:     design.json $(RTL) flow/synth.tcl flow/settings.tcl flow/abc.script
 $(BUILD)/floorplan.inputs: $(BUILD)/1_synth.v flow/floorplan.tcl flow/settings.tcl flow/backend.tcl
 $(BUILD)/pdn.inputs:       $(BUILD)/2_1_floorplan.odb flow/pdn.tcl flow/settings.tcl flow/backend.tcl
-$(BUILD)/global.inputs:    $(BUILD)/2_2_pdn.odb flow/place.tcl flow/settings.tcl flow/backend.tcl $(SDC)
+$(BUILD)/global.inputs:    $(BUILD)/2_2_pdn.odb flow/place.tcl flow/settings.tcl flow/backend.tcl $(FUNC_SDC)
 $(BUILD)/scan.inputs:      $(BUILD)/3_1_global.odb flow/scan.tcl flow/settings.tcl flow/backend.tcl
-$(BUILD)/place.inputs:     $(BUILD)/3_2_scan.odb flow/repair.tcl flow/settings.tcl flow/backend.tcl $(SDC)
-$(BUILD)/cts.inputs:       $(BUILD)/3_place.odb flow/cts.tcl flow/settings.tcl flow/backend.tcl $(SDC)
-$(BUILD)/balance.inputs:   $(BUILD)/4_1_cts.odb flow/balance.tcl flow/settings.tcl flow/backend.tcl $(SDC)
-$(BUILD)/shift.inputs:     $(BUILD)/4_1_balance.odb flow/hold.tcl flow/settings.tcl flow/backend.tcl $(SDC)
-$(BUILD)/capture.inputs:   $(BUILD)/4_2_shift.odb flow/hold.tcl flow/settings.tcl flow/backend.tcl $(SDC)
-$(BUILD)/mbist.inputs:     $(BUILD)/4_3_capture.odb flow/hold.tcl flow/settings.tcl flow/backend.tcl $(SDC)
-$(BUILD)/func_slow.inputs: $(BUILD)/4_4_mbist.odb flow/hold.tcl flow/settings.tcl flow/backend.tcl $(SDC)
-$(BUILD)/func_fast.inputs: $(BUILD)/4_5_func_slow.odb flow/hold.tcl flow/settings.tcl flow/backend.tcl $(SDC)
-$(BUILD)/grt.inputs:       $(BUILD)/4_cts.odb flow/grt.tcl flow/settings.tcl flow/backend.tcl $(SDC)
+$(BUILD)/place.inputs:     $(BUILD)/3_2_scan.odb flow/repair.tcl flow/settings.tcl flow/backend.tcl $(FUNC_SDC)
+$(BUILD)/cts.inputs:       $(BUILD)/3_place.odb flow/cts.tcl flow/settings.tcl flow/backend.tcl $(FUNC_SDC)
+$(BUILD)/balance.inputs:   $(BUILD)/4_1_cts.odb flow/balance.tcl flow/settings.tcl flow/backend.tcl constraints/capture.sdc $(SHARED_SDC)
+$(BUILD)/shift.inputs:     $(BUILD)/4_1_balance.odb flow/hold.tcl flow/settings.tcl flow/backend.tcl constraints/shift.sdc $(SHARED_SDC)
+$(BUILD)/capture.inputs:   $(BUILD)/4_2_shift.odb flow/hold.tcl flow/settings.tcl flow/backend.tcl constraints/capture.sdc $(SHARED_SDC)
+$(BUILD)/mbist.inputs:     $(BUILD)/4_3_capture.odb flow/hold.tcl flow/settings.tcl flow/backend.tcl constraints/mbist.sdc $(SHARED_SDC)
+$(BUILD)/func_slow.inputs: $(BUILD)/4_4_mbist.odb flow/hold.tcl flow/settings.tcl flow/backend.tcl $(FUNC_SDC)
+$(BUILD)/func_fast.inputs: $(BUILD)/4_5_func_slow.odb flow/hold.tcl flow/settings.tcl flow/backend.tcl $(FUNC_SDC)
+$(BUILD)/grt.inputs:       $(BUILD)/4_cts.odb flow/grt.tcl flow/settings.tcl flow/backend.tcl $(FUNC_SDC)
 $(BUILD)/route.inputs:     $(BUILD)/5_1_grt.odb flow/route.tcl flow/settings.tcl flow/backend.tcl
 $(BUILD)/final.inputs:     $(BUILD)/5_2_route.odb flow/finish.tcl flow/settings.tcl flow/backend.tcl
 

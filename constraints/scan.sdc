@@ -32,11 +32,13 @@ if {$::naxos_mode eq "capture"} {
 }
 
 # ulpi_d_dir gates the downstream data pads' output enable directly,
-# as in func, through two pads (about 4.5 ns at slow). The test program
-# strobes those data pads one capture or shift cycle after it applies
-# dir, so the path gets 40 ns in both test modes.
+# as in func, through two pads (about 8.4 ns at slow with the board
+# load). The test program strobes those data pads one tester cycle after
+# it applies dir, so the path gets two cycles: 40 ns in capture and
+# 80 ns in shift, whose group clocks have a 40 ns period.
 if {$::naxos_mode in {capture shift}} {
-  set_max_delay 40.0 -from [get_ports ulpi_d_dir] -to [get_ports ulpi_d_data*]
+  set feedthrough [expr {$::naxos_mode eq "shift" ? 80.0 : 40.0}]
+  set_max_delay $feedthrough -from [get_ports ulpi_d_dir] -to [get_ports ulpi_d_data*]
 }
 
 # ------------------------------------------------------------------
