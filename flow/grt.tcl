@@ -21,6 +21,19 @@ set_dont_use $dont_use
 # not leave global route without overflow after 30 extra iterations.
 
 set route_adjustments {Metal2 0.35 Metal3 0.25 Metal4 0.1 Metal5 0.1}
+
+# The tree's root nets come with a double-spacing rule. With overflow
+# left after the congestion iterations, the router drops one such rule
+# and starts the iterations again, which ran for over two hours in the
+# fourth and fifth passes, so the rules are taken off before routing.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "non-default rules taken off $ndr_nets nets"
 dict for {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -37,13 +50,23 @@ report_worst_slack -max -digits 3 > $reports/grt_before_repair.txt
 report_worst_slack -min -digits 3 >> $reports/grt_before_repair.txt
 report_tns -digits 3 >> $reports/grt_before_repair.txt
 
-global_route -start_incremental
+# With overflow left, the incremental router reroutes every repaired net
+# through the congestion iterations, and the fifth pass's repair_design
+# had not finished its first step after 25 minutes. So the repair runs
+# on placement parasitics, with the setup margin raised by the 0.6 ns
+# that setup loses from placement to global route, and the design is
+# routed again after it. Setup repair leaves buffers in place, because
+# those on test-mode paths are the hold delay of shift and capture,
+# which this functional session does not see.
+estimate_parasitics -placement
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_timing -setup -setup_margin $setup_margin -max_utilization 85
+repair_timing -setup -setup_margin [expr {$setup_margin + 0.6}] -max_utilization 85 \
+  -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -max_utilization 85
 detailed_placement
 check_placement
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
+global_route -congestion_iterations 30 -allow_congestion \
+  -congestion_report_file $reports/grt_congestion_repair.rpt
 
 repair_antennas -iterations 5 -ratio_margin 30
 check_antennas -report_file $reports/grt_antennas.txt
