@@ -68,6 +68,12 @@ check_placement
 global_route -congestion_iterations 30 -allow_congestion \
   -congestion_report_file $reports/grt_congestion_repair.rpt
 
+# The hold stages keep the ULPI input cone's nets dont_touch, which
+# stops diode insertion on them. No timing repair follows, so the mark
+# is cleared for the antenna rounds here and in detailed routing.
+foreach net [[ord::get_db_block] getNets] {
+  $net setDoNotTouch 0
+}
 repair_antennas -iterations 5 -ratio_margin 30
 check_antennas -report_file $reports/grt_antennas.txt
 check_placement
