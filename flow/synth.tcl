@@ -35,7 +35,46 @@ hierarchy -check -top $top
 # Generic synthesis
 # ------------------------------------------------------------------
 
-synth -top $top -flatten -noabc -extra-map +/choices/kogge-stone.v
+# The steps of synth, changed for the RTL comparison, which pairs
+# registers by name. State machines keep their encoding, register
+# arrays are neither widened nor joined to their read registers, and
+# opt runs with -keepdc, which keeps flops that only ever load a
+# constant until the loop below.
+yosys proc
+flatten
+opt_expr -keepdc
+opt_clean
+check
+opt -nodffe -nosdff -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap -nordff -nowiden
+opt_clean
+
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
+opt -fast -keepdc
+
+# Identical cells are merged and constant flops removed here, one stage
+# of a chain each round. A flop with an enable and no reset stays even
+# if it only ever loads a constant (bit 13 of slot_threshold in
+# usb_host), because until its first load it holds an unknown value,
+# which the RTL comparison does not take for that constant.
+while 1 {
+  regexp {(\d+) objects} [tee -q -s result.string select -count t:*] -> before
+  opt_merge
+  opt_dff -nodffe -nosdff t:\$_*DFF* t:\$_DFFE_??_ %d
+  opt_expr -keepdc
+  opt_clean
+  regexp {(\d+) objects} [tee -q -s result.string select -count t:*] -> after
+  if {$after == $before} break
+}
 opt_clean -purge
 
 # Registers keep the names of the nets they drive
