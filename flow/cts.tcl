@@ -274,18 +274,127 @@ foreach clock {core_clk usb_clk} {
 close $balance_report
 
 # ------------------------------------------------------------------
+# Leaves across the SRAMs
+# ------------------------------------------------------------------
+# An SRAM blocks Metal1 to Metal4, so a leaf wire from a driver on one
+# side of a macro to registers on the other is routed around it, which
+# the placement estimate does not see. In the routed second pass, 45 of
+# the 74 registers over the sign-off clock slew sat on such leaves, at
+# up to 0.215 ns at typical, 3.4 times their slow placement figure.
+# Registers across a macro from their driver are moved behind a buf_8
+# at the centroid of each group.
+
+set halo [expr {round($macro_halo * $dbu)}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+
+# Loads split at the widest gap along the longer side of their box
+proc leaf_groups {loads diameter} {
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] < 2 || max($width, $height) <= $diameter} {
+    return [list $loads]
+  }
+  set axis   [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set cut 1
+  set widest -1
+  for {set i 1} {$i < [llength $sorted]} {incr i} {
+    set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  concat [leaf_groups [lrange $sorted 0 [expr {$cut - 1}]] $diameter] \
+    [leaf_groups [lrange $sorted $cut end] $diameter]
+}
+
+# One buffer in front of a group of leaf loads, at their centroid
+proc split_leaf {output group} {
+  global block slew_buffer split_buffers
+  set buffer [odb::dbInst_create $block $slew_buffer clock_split_buffer_$split_buffers]
+  set net    [odb::dbNet_create $block clock_split_net_$split_buffers]
+  $net setSigType CLOCK
+  set x 0
+  set y 0
+  foreach load $group {
+    lassign $load iterm load_x load_y
+    set x [expr {$x + $load_x}]
+    set y [expr {$y + $load_y}]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $output
+  [$buffer findITerm X] connect $net
+  $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+  $buffer setPlacementStatus PLACED
+  incr split_buffers
+}
+
+set crossing {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[[$inst getMaster] isBlock]} continue
+  set iterm  [$inst findITerm [get_property $pin lib_pin_name]]
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [$inst getLocation] x y
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  foreach box $macro_boxes {
+    lassign $box x_min y_min x_max y_max
+    if {$x > $x_min && $x < $x_max && $driver_x > $x_min && $driver_x < $x_max &&
+        min($y, $driver_y) < $y_min && max($y, $driver_y) > $y_max} {
+      dict lappend crossing [[$iterm getNet] getName] [list $iterm $x $y]
+      break
+    }
+  }
+}
+
+set slew_buffer   [$db findMaster sg13g2_buf_8]
+set split_buffers 0
+set crossing_report [open $reports/cts_crossing.txt w]
+dict for {name loads} $crossing {
+  set output [$block findNet $name]
+  set groups [leaf_groups $loads [expr {$cluster_diameter * $dbu}]]
+  foreach group $groups {
+    split_leaf $output $group
+  }
+  puts $crossing_report "$name: [llength $loads] registers across a macro, [llength $groups] groups"
+}
+close $crossing_report
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------
 # Clock slew at the registers
 # ------------------------------------------------------------------
 # Functional clock gates (drive 1) and leaf buffers on long leaves gave
-# registers up to 0.53 ns of clock slew at the slow corner. A driver of
-# such a leaf is sized up one step, and a gate gets a buf_8 of its own.
+# registers up to 0.53 ns of clock slew at the slow corner. A gate gets
+# a buf_8 of its own, and a buf_2, buf_4 or buf_8 is sized up one step.
+# A buf_16 leaf is limited by its wire, so its loads are split into
+# groups no wider than a sink cluster, each behind a buf_8 at its
+# centroid. The limit leaves room for routing. On the second pass's
+# leaves over 0.15 ns at placement, the routed slew at typical came to
+# at most 1.08 times this slow placement figure, so 0.125 ns here
+# stands for at most 0.135 ns against the 0.15 ns of sign-off. Repair
+# and legalization later move some registers, which has added up to
+# 0.004 ns.
 
-set slew_limit 0.19
-set slew_buffer [$db findMaster sg13g2_buf_8]
+set slew_limit 0.125
 set larger {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+
 set slew_report [open $reports/cts_slew.txt w]
 set gate_buffers 0
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 5} {incr round} {
   set drivers {}
   foreach pin [all_registers -edge_triggered -clock_pins] {
     if {[get_property $pin slew_max] <= $slew_limit} continue
@@ -301,18 +410,34 @@ for {set round 0} {$round < 3} {incr round} {
   dict for {name pin} $drivers {
     set inst   [$block findInst $name]
     set master [[$inst getMaster] getName]
+    set output [[$inst findITerm $pin] getNet]
+    set loads  {}
+    foreach load [$output getITerms] {
+      if {[$load isOutputSignal]} continue
+      lassign [[$load getInst] getLocation] x y
+      lappend loads [list $load $x $y]
+    }
     if {[dict exists $larger $master]} {
       $inst swapMaster [$db findMaster [dict get $larger $master]]
       puts $slew_report "  $name $master to [dict get $larger $master]"
-    } elseif {$master ne "sg13g2_buf_16"} {
-      set output [[$inst findITerm $pin] getNet]
+    } elseif {$master eq "sg13g2_buf_16"} {
+      set groups [leaf_groups $loads [expr {$cluster_diameter * $dbu}]]
+      if {[llength $groups] < 2} {
+        puts $slew_report "  $name $master, [llength $loads] loads in one cluster, left as is"
+        continue
+      }
+      foreach group $groups {
+        split_leaf $output $group
+      }
+      puts $slew_report "  $name $master, [llength $loads] loads split into [llength $groups] groups"
+    } else {
       set buffer [odb::dbInst_create $block $slew_buffer clock_slew_buffer_$gate_buffers]
       set net    [odb::dbNet_create $block clock_slew_net_$gate_buffers]
       $net setSigType CLOCK
-      foreach load [$output getITerms] {
-        if {[$load isOutputSignal]} continue
-        $load disconnect
-        $load connect $net
+      foreach load $loads {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $net
       }
       [$buffer findITerm A] connect $output
       [$buffer findITerm X] connect $net
