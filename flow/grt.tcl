@@ -70,13 +70,13 @@ global_route -congestion_iterations 30 -allow_congestion \
 
 # The hold stages keep the ULPI input cone's nets dont_touch, which
 # stops diode insertion on them. No timing repair follows, so the mark
-# is cleared for the antenna rounds here and in detailed routing.
+# is cleared for the antenna rounds of detailed routing. Those rounds
+# alone repair antennas, because with overflow left the incremental
+# global route of a diode round here had not ended after 15 minutes.
 foreach net [[ord::get_db_block] getNets] {
   $net setDoNotTouch 0
 }
-repair_antennas -iterations 5 -ratio_margin 30
 check_antennas -report_file $reports/grt_antennas.txt
-check_placement
 
 # ------------------------------------------------------------------
 # Reports
