@@ -57,11 +57,13 @@ report_tns -digits 3 >> $reports/grt_before_repair.txt
 # that setup loses from placement to global route, and the design is
 # routed again after it. Setup repair leaves buffers in place, because
 # those on test-mode paths are the hold delay of shift and capture,
-# which this functional session does not see.
+# which this functional session does not see. It swaps no pins, because
+# a pin swap in the sixth pass ignored the ULPI cone's dont_touch nets
+# (ODB-0372).
 estimate_parasitics -placement
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin [expr {$setup_margin + 0.6}] -max_utilization 85 \
-  -skip_buffer_removal
+  -skip_buffer_removal -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin -max_utilization 85
 detailed_placement
 check_placement
