@@ -107,6 +107,22 @@ Capture means, core / usb / spi         4.44 / 4.42 /   3.85 / 3.90 /
                                         4.61 ns         3.81 ns
 ======================================  ==============  ==============
 
+The sixth pass's first global route ended with no overflow after 10 congestion iterations,
+against 114 in the fifth pass, so the placement of the new netlist relieved store A's
+channel. The grt stage then took 8 minutes for repair and the second route (func mode, both
+corners, global-route parasitics).
+
+.. code-block:: text
+
+   before repair   worst slack max -1.020  min -0.295  tns max -46.532
+   after repair    worst slack max -0.716  min -0.109  tns max -11.127
+   antenna nets left to the rounds after detailed route: 307
+
+The congestion map (runs/congestion.png, from the route guides by
+flow/congestion_picture.py) shows demand gathering at the mouths of the bank channels and
+along store A's lower edge. The guides overstate the demand, so the router's overflow count
+stays the deciding figure.
+
 5. Not run or not checked
 -------------------------
 
