@@ -9,17 +9,17 @@ SRAMs in a 68-pad ring, at 115 MHz.
 
 <img src="runs/routed.png" width="320" alt="naxos_umb after detailed route">
 
-The picture shows the routed layout of the first pass, recorded in
-runs/2026-12-23_scan_to_route.rst (commit c5bb877), with its seal ring: the two payload bank
-columns, the descriptor SRAMs in the lower centre and the pad ring. The second pass (commit
-12bc5c0, runs/2026-12-24_second_pass.rst) was routed again with the flow of commit a8a0b15
-and signed off as a whole run (runs/2026-12-24_third_pass.rst); runs/placed.png shows its
-placement. The current flow (commit c04d3ea) has not been routed: its global route did not
-converge.
+The picture shows the sealed, filled layout of the sixth pass (flow of commit 68af354),
+recorded in runs/2026-12-24_fifth_pass.rst: the two payload bank columns, the descriptor
+SRAMs in the lower centre and the pad ring. Detailed routing ended with no violation, and
+one antenna net was left after the two diode rounds. runs/congestion.png is its congestion
+map before detailed routing. The second pass (commit 12bc5c0) was signed off as a whole
+run (runs/2026-12-24_third_pass.rst), and its figures stand in the table below until the
+sixth pass's sign-off run is recorded.
 
-The design is **not signed off**. It has been taken three times from RTL to a sealed, filled
-GDS. The misses of the last sign-off run are listed in `signoff/pending` and in the run
-record. RTL freeze is declared at commit df62738 (section Status).
+The design is **not signed off**. The misses of the last sign-off run are listed in
+`signoff/pending` and in the run records. RTL freeze is declared at commit df62738 (section
+Status).
 
 ## Targets
 
