@@ -28,22 +28,24 @@ the run that made it.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at slow 1.08 V 125 C | 8.695 ns in every mode | sign-off, extracted: func and mbist -0.734 ns (32 endpoints), shift -2.276 ns at the ulpi_d_dir feedthrough; first pass -3.278 ns | routed second pass, a8a0b15 flow |
-| Hold at every corner | no violation | sign-off: capture -3.767 ns at the ULPI inputs (R23, unrepaired in that flow), shift -0.496 ns at slow, ULPI output enables -0.081 ns, one SRAM input -0.023 ns at fast | routed second pass, a8a0b15 flow |
-| Cells | about 31,000 | 49,789 synthesized, 11,113 flops (EP_CONTEXTS = 16) | second pass, 12bc5c0 |
-| Core utilization | 56% | 55.4% at the floorplan, 64.7% at global route | second pass, 12bc5c0 |
-| Die | square, small | 2,540.16 um (core 1,814.40 um) | second pass, 12bc5c0 |
-| Clock skew within a domain | within 0.3 ns of the mean (own target) | core_clk 1.042 ns, usb_clk 1.132 ns, spi_sclk 0.456 ns at global route (first pass 3.30 ns in core_clk) | second pass, 12bc5c0 |
-| Capture arrival by domain (R10) | within 0.3 ns of core | SPI 0.91 ns and usb 0.24 ns ahead of core at slow | second pass, 12bc5c0 |
+| Core clock, setup at slow 1.08 V 125 C | 8.695 ns in every mode | sign-off, extracted: func and mbist -2.793 ns (122 endpoints, from the descriptor BIST enable through drive-1 cells on long wires to functional clock gate enables); capture and shift met, output setup met in every mode | sixth pass, 68af354 flow |
+| Hold at every corner | no violation | sign-off: -0.854 ns at slow, requeue[6] to head[54] (60 endpoints); ULPI output enables -0.152 ns at fast (13 of 28 ports) | sixth pass, 68af354 flow |
+| Cells | about 31,000 | 49,842 synthesized, 11,066 flops (EP_CONTEXTS = 16) | sixth pass, b18bed9 |
+| Core utilization | 56% | 55.3% at the floorplan, 65.0% in the final layout | sixth pass, physical report |
+| Die | square, small | 2,540.16 um (core 1,814.40 um) | sixth pass |
+| Clock skew within a domain | within 0.3 ns of the mean (own target) | at slow, core_clk 0.620 ns and usb_clk 0.655 ns from the mean, spi_sclk 0.237 ns; sign-off's clock items (typical slew within 150 ps, port skew) pass | sixth pass, physical report and sign-off |
+| Capture arrival by domain (R10) | within 0.3 ns of core | slow: core 3.620, usb 3.667, spi 3.580 ns; typical and fast also within 0.3 ns | sixth pass, physical report |
 | Merger loop | at most 8 core cycles | 7 in the merger model; the workload gives no uncontended loop, the errors run checks 4 to 8 | bench, 52a2aaf |
 | Payload word wait | at most 7 core cycles | not printed: the workload run stops at its throughput check | bench, 52a2aaf |
 | Throughput a port (R5) | 57 MB/s | 56.28 MB/s host A in the window; 53.87 MB/s is the USB 2.0 bound of the downstream port with this mix | bench, df62738 |
 | Static IR drop, func | 2% at 1.25 times the load | not measured by sign-off (its workload run fails on the 57 MB/s bar); 0.78% VDD at 1.25 times a default activity, estimate | first pass, c5bb877 |
-| Static IR drop, shift | 2% at 1.25 times the load | 0.548% VDD, 0.431% VSS from the chain-shift activity | first pass, c5bb877 |
-| Shift groups | a quarter of the scan flops each, within 10% | 24.7, 25.7, 26.3, 23.2% of 11,111 | second pass, 12bc5c0 |
-| Hold buffers | under 8% of standard-cell area | 4.32% (3,566 buffers) at global route, 0.42% on SRAM inputs | second pass, 12bc5c0 |
-| Scan shift and BIST of ten SRAMs on the final netlist | pass | pass on the first pass's netlist; the second pass has no final netlist | first pass, c5bb877 |
-| DRC, LVS, antennas, density | clean | sign-off: DRC clean with the kit's main, density and fill decks, antennas clean, LVS one short (VDD on Metal5 against an SRAM input net, the router's last violation) | routed second pass, a8a0b15 flow |
+| Static IR drop, shift | 2% at 1.25 times the load | 0.495% VDD, 0.416% VSS from the chain-shift activity | sixth pass, shift IR |
+| Shift groups | a quarter of the scan flops each, within 10% | 24.8, 25.8, 26.4, 23.0% of 11,064 | sixth pass, physical report |
+| Hold buffers | under 8% of standard-cell area | 3.55% (2,960 buffers) in the final layout | sixth pass, physical report |
+| Scan shift and BIST of ten SRAMs on the final netlist | pass | pass, all eight chains and all ten SRAMs | sixth pass, 68af354 flow |
+| Register check against the RTL | pass | pass, 38 of 37,554 points on random runs | sixth pass, sign-off |
+| Crossings | every crossing listed | pass, 24 of 24 items | sixth pass, sign-off |
+| DRC, LVS, antennas, density | clean | detailed route ended with no violation; one antenna net (u_device_b.packet_count[5], ratio 524 on Metal2); DRC and LVS of the sixth pass as in signoff/pending | sixth pass, sign-off |
 
 ## Status
 
