@@ -25,6 +25,10 @@ Date        Commit    Stage reached           WNS (ns)     TNS (ns)  Hold      O
 2026-12-24  12bc5c0   detailed route, lost    \-           \-        \-        0           1         \-         2026-12-24_second_pass.rst
 2026-12-24  a8a0b15   detailed route, GDS     -0.734       \-        -3.767    0           0         1.350      2026-12-24_third_pass.rst
 2026-12-24  c04d3ea   global route, stopped   \-           \-        \-        open        \-        \-         2026-12-24_third_pass.rst
+2026-12-24  b5f8c47   global route, stopped   -0.798       \-        +0.016    114         \-        \-         2026-12-24_fifth_pass.rst
+2026-12-24  68af354   placement, tree, hold   +0.047       \-        +0.008    \-          \-        \-         2026-12-24_fifth_pass.rst
+2026-12-24  68af354   global route            -0.716       -11.13    -0.109    0           \-        \-         2026-12-24_fifth_pass.rst
+2026-12-24  68af354   detailed route, GDS     -2.793       \-        -0.854    0           0          1.362      2026-12-24_fifth_pass.rst
 ==========  ========  ======================  ===========  ========  ========  ==========  ========  =========  ====================================
 
 Area is the standard-cell area at that stage, without the ten SRAMs (0.779 mm2) and pads. The
