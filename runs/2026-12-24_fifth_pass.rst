@@ -129,7 +129,7 @@ stays the deciding figure.
 Detailed routing ended with no violation. The first antenna round left 14 nets, the second
 one. Seal ring, stream-out and metal fill followed, and a whole sign-off run was started
 with ``--record`` (14 jobs) beside the project's own checks. The lines below were read
-from its log while DRC and LVS were still running.
+from its log while DRC was still running.
 
 .. code-block:: text
 
@@ -145,6 +145,7 @@ from its log while DRC and LVS were still running.
      hold/func/slow    -0.85386 ns, requeue[6]_reg/Q to head[54]_reg/D; 60 of 12439 endpoints
      output_hold/func/fast  -0.15159 ns, u_link_d.drive_request_reg/Q to ulpi_d_data[3]
    OPEN  electrical  17 of 37 items passed
+   FAIL  lvs         25 of 26 items passed  (only the stale pending row)
 
 The own checks on the final netlist and layout:
 
