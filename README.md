@@ -45,7 +45,7 @@ the run that made it.
 | Scan shift and BIST of ten SRAMs on the final netlist | pass | pass, all eight chains and all ten SRAMs | sixth pass, 68af354 flow |
 | Register check against the RTL | pass | pass, 38 of 37,554 points on random runs | sixth pass, sign-off |
 | Crossings | every crossing listed | pass, 24 of 24 items | sixth pass, sign-off |
-| DRC, LVS, antennas, density | clean | detailed route ended with no violation; LVS passes 25 of 25 items; one antenna net (u_device_b.packet_count[5], ratio 524 on Metal2); DRC of the sixth pass as in signoff/pending | sixth pass, sign-off |
+| DRC, LVS, antennas, density | clean | detailed route ended with no violation; LVS passes 25 of 25 items; one antenna net (u_device_b.packet_count[5], ratio 524 on Metal2); DRC of the sixth pass had not finished when its run was stopped (the second pass was DRC clean) | sixth pass, sign-off |
 
 ## Status
 
