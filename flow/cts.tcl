@@ -33,21 +33,42 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------
-# Group gate buffers
+# Gate buffers
 # ------------------------------------------------------------------
-# A group gate is the kit's only gate cell, of drive 1. A strong buffer
-# at its output takes the group's whole tree, so that the gate drives
-# only buffers beside it.
+# A clock gate is the kit's only gate cell, of drive 1. A strong buffer
+# at its output takes the gate's whole tree, so that the gate drives
+# only the buffer beside it. The sixth pass buffered only the group
+# gates: the functional gate of the queue's head registers then drove
+# a 208 fF routed net to the root of its tree, with 1.23 ns of slew at
+# the slow corner, and clocked those registers about 1 ns late, which
+# placement did not see (hold -0.854 ns in every mode). The sixth
+# pass's 348 functional gates each had 4 to 86 registers, spread over a
+# half perimeter of 170 um at the median and 1,149 um at the 90th
+# percentile, so every gate gets its buffer: a buf_16 for each group
+# gate (driven from a pad or test mux) and a buf_8 for each functional
+# gate (driven from a group gate). The list is taken before the first
+# buffer goes in, so that no gate is judged by a buffer's output.
 
-set gate_buffer [$db findMaster $clock_root]
-set buffered 0
+set gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
   set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
-  if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "sg13g2_slgcp_1"} continue
+  if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+    lappend gates [list $inst sg13g2_buf_8 clock_gate_buffer_]
+  } else {
+    lappend gates [list $inst $clock_root clock_group_buffer_]
+  }
+}
+set counts {clock_group_buffer_ 0 clock_gate_buffer_ 0}
+foreach entry $gates {
+  lassign $entry inst master prefix
   set gated [[$inst findITerm GCLK] getNet]
-  set buffer [odb::dbInst_create $block $gate_buffer clock_group_buffer_$buffered]
-  set net [odb::dbNet_create $block clock_group_net_$buffered]
+  if {$gated eq "NULL"} continue
+  set buffered [dict get $counts $prefix]
+  dict incr counts $prefix
+  set netprefix [string map {buffer_ net_} $prefix]
+  set buffer [odb::dbInst_create $block [$db findMaster $master] $prefix$buffered]
+  set net [odb::dbNet_create $block $netprefix$buffered]
   $net setSigType CLOCK
   foreach load [$gated getITerms] {
     if {[$load isOutputSignal]} continue
@@ -59,8 +80,8 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  incr buffered
 }
+puts "gate buffers: [dict get $counts clock_group_buffer_] group, [dict get $counts clock_gate_buffer_] functional, of [llength $gates] clock gates"
 global_connect
 detailed_placement
 

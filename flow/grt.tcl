@@ -44,31 +44,39 @@ global_route -congestion_iterations 30 -allow_congestion -verbose \
 # ------------------------------------------------------------------
 # Repair on global routes
 # ------------------------------------------------------------------
+# The sixth pass repaired on placement parasitics, because with overflow
+# left the incremental router had rerouted every repaired net through
+# the congestion iterations. Its first route had no overflow, but its
+# sign-off read -2.793 ns of setup where this stage's estimate read
+# -0.716: the path ran through drive-1 cells on wires of 200 to 300 fF
+# that placement had put at about half that. So repair now runs on the
+# global routes, with the estimate calibrated to sign-off's extraction,
+# and the router takes only the nets that repair and legalization
+# change. Setup repair leaves buffers in place, because those on
+# test-mode paths are the hold delay of shift and capture, which this
+# functional session does not see. It swaps no pins, because a pin swap
+# in the sixth pass ignored the ULPI cone's dont_touch nets (ODB-0372).
 
+set cap_scale 1.3
+calibrated_rc $cap_scale
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3 > $reports/grt_before_repair.txt
 report_worst_slack -min -digits 3 >> $reports/grt_before_repair.txt
 report_tns -digits 3 >> $reports/grt_before_repair.txt
 
-# With overflow left, the incremental router reroutes every repaired net
-# through the congestion iterations, and the fifth pass's repair_design
-# had not finished its first step after 25 minutes. So the repair runs
-# on placement parasitics, with the setup margin raised by the 0.6 ns
-# that setup loses from placement to global route, and the design is
-# routed again after it. Setup repair leaves buffers in place, because
-# those on test-mode paths are the hold delay of shift and capture,
-# which this functional session does not see. It swaps no pins, because
-# a pin swap in the sixth pass ignored the ULPI cone's dont_touch nets
-# (ODB-0372).
-estimate_parasitics -placement
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_timing -setup -setup_margin [expr {$setup_margin + 0.6}] -max_utilization 85 \
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $grt_setup_margin -max_utilization 85 \
   -skip_buffer_removal -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin -max_utilization 85
+global_route -start_incremental
 detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
 check_placement
-global_route -congestion_iterations 30 -allow_congestion \
-  -congestion_report_file $reports/grt_congestion_repair.rpt
 
 # The hold stages keep the ULPI input cone's nets dont_touch, which
 # stops diode insertion on them. No timing repair follows, so the mark
@@ -83,6 +91,7 @@ check_antennas -report_file $reports/grt_antennas.txt
 # ------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------
+# On the calibrated estimate
 
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 50 -endpoint_path_count 1 \

@@ -21,6 +21,19 @@ read_views $corner $input
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 
+# Outputs to the forwarded ULPI clocks are repaired here with 0.25 ns
+# of hold margin over the constraint's uncertainty. In the sixth pass,
+# repaired with the common margin at placement, 13 of the 28 ULPI data
+# outputs came to -0.152 ns at the fast corner once routed, since the
+# clock's branch to its pad and the data's last stage changed by up
+# to 0.19 ns, while the same outputs kept over 2 ns of setup at slow.
+# The raised uncertainty is this session's only: the committed SDC is
+# unchanged.
+set forwarded_hold_margin 0.25
+foreach clock [get_clocks -quiet {ulpi_a_clk ulpi_b_clk ulpi_d_clk}] {
+  set_clock_uncertainty -hold [expr {0.05 + $forwarded_hold_margin}] $clock
+}
+
 # ------------------------------------------------------------------
 # ULPI input cone
 # ------------------------------------------------------------------

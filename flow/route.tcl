@@ -20,9 +20,10 @@ write_db $build/5_2_route_first.odb
 
 # Antenna repair on the routed nets, with a new route after each round.
 # The diodes need free sites, so the fill cells come out first and go
-# back once the rounds are done.
+# back once the rounds are done. The sixth pass went from 14 nets to
+# one (Metal2, ratio 524) in two rounds, so a third round is allowed.
 set refill 0
-for {set round 0} {$round < 2} {incr round} {
+for {set round 0} {$round < 3} {incr round} {
   if {![check_antennas -report_file $reports/route_antennas_$round.txt]} break
   remove_fillers
   set refill 1
