@@ -13,6 +13,35 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 set_dont_use $dont_use
 
 # ------------------------------------------------------------------
+# Wire estimate calibrated to extraction
+# ------------------------------------------------------------------
+# The platform's estimate, scaled. On the sixth pass's layout, 354
+# sampled nets of 60 fF or more at global route came to 1.27 times
+# their global-route estimate in sign-off's extraction (median 1.18,
+# 90th percentile 1.73), and sign-off's extraction counts 20 ohm a cut
+# on Via1 to Via4 where the platform counts 2. Repair at global route
+# reads the wire capacitance times cap_scale and those cut resistances.
+proc calibrated_rc {cap_scale} {
+  global platform
+  set file [open $platform/setRC.tcl]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*(set_layer_rc -layer \S+|set_wire_rc -\S+) -resistance (\S+) -capacitance (\S+)} $line -> head r c]} {
+      {*}$head -resistance $r -capacitance [expr {$c * $cap_scale}]
+    } elseif {[regexp {^\s*set_layer_rc -via (\S+) -resistance (\S+)} $line -> via r]} {
+      if {[string match Via? $via]} {
+        set r 20.0E-3
+      }
+      set_layer_rc -via $via -resistance $r
+    }
+  }
+  close $file
+}
+
+# Setup margin of the repair, over the calibrated estimate, for what
+# detailed routing adds beyond it
+set grt_setup_margin 0.15
+
+# ------------------------------------------------------------------
 # Layer adjustments
 # ------------------------------------------------------------------
 # Metal2 carries the cells' pin access and is kept loosest. The SRAMs
