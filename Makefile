@@ -13,7 +13,7 @@ include model/model.mk
 export THREADS
 export TMPDIR := /tmp
 
-.PHONY: signoff-run own-checks all synth floorplan pdn scan place cts grt route final signoff xcheck early picture congestion check-floorplan check-floorplan-bad check-scan-enable-bad check-supply-bad check FORCE
+.PHONY: signoff-run own-checks all synth floorplan pdn scan place cts grt route eco final signoff xcheck early picture congestion check-floorplan check-floorplan-bad check-scan-enable-bad check-supply-bad check FORCE
 all: place
 
 # ------------------------------------------------------------------
@@ -51,7 +51,8 @@ $(BUILD)/func_slow.inputs: $(BUILD)/4_4_mbist.odb flow/hold.tcl flow/settings.tc
 $(BUILD)/func_fast.inputs: $(BUILD)/4_5_func_slow.odb flow/hold.tcl flow/settings.tcl flow/backend.tcl $(FUNC_SDC)
 $(BUILD)/grt.inputs:       $(BUILD)/4_cts.odb flow/grt.tcl flow/settings.tcl flow/backend.tcl $(FUNC_SDC)
 $(BUILD)/route.inputs:     $(BUILD)/5_1_grt.odb flow/route.tcl flow/settings.tcl flow/backend.tcl
-$(BUILD)/final.inputs:     $(BUILD)/5_2_route.odb flow/finish.tcl flow/settings.tcl flow/backend.tcl
+$(BUILD)/eco.inputs:       $(BUILD)/5_2_route.odb flow/eco.tcl flow/settings.tcl flow/backend.tcl $(FUNC_SDC)
+$(BUILD)/final.inputs:     $(BUILD)/5_3_eco.odb flow/finish.tcl flow/settings.tcl flow/backend.tcl
 
 # ------------------------------------------------------------------
 # Stages
@@ -110,6 +111,10 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/grt.inputs
 $(BUILD)/5_2_route.odb: $(BUILD)/route.inputs
 	$(OPENROAD) -log $(BUILD)/5_2_route.log flow/route.tcl
 
+# Repair on the extracted layout, and the changed nets routed again
+$(BUILD)/5_3_eco.odb: $(BUILD)/eco.inputs
+	$(OPENROAD) -log $(BUILD)/5_3_eco.log flow/eco.tcl
+
 $(BUILD)/6_final.odb: $(BUILD)/final.inputs
 	$(OPENROAD) -log $(BUILD)/6_final.log flow/finish.tcl
 
@@ -129,6 +134,7 @@ place:     $(BUILD)/3_place.odb
 cts:       $(BUILD)/4_cts.odb
 grt:       $(BUILD)/5_1_grt.odb
 route:     $(BUILD)/5_2_route.odb
+eco:       $(BUILD)/5_3_eco.odb
 final:     $(BUILD)/6_final.odb
 picture:   runs/placed.png
 congestion: runs/congestion.png
