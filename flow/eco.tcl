@@ -54,6 +54,31 @@ foreach name [dict keys $cone_nets] {
 puts "ULPI input cone: [dict size $cone_nets] nets"
 
 # ------------------------------------------------------------------
+# Hold delay cells
+# ------------------------------------------------------------------
+# The hold stages' delay cells keep their master. In the seventh pass
+# the setup repair at global route, in a session with two corners where
+# the forwarded ULPI clocks take the slow latency at the fast corner,
+# made four of them buf_1 on the ULPI d output enable paths, and
+# sign-off read those outputs' hold at -0.441 ns (slow) and -0.324 ns
+# (fast). They go back to the delay cell, and no repair here resizes
+# or removes any of them.
+
+set delay_master [$db findMaster sg13g2_dlygate4sd3_1]
+set restored {}
+set delay_cells 0
+foreach inst [$block getInsts] {
+  if {![string match hold_delay_* [$inst getName]]} continue
+  incr delay_cells
+  if {[$inst getMaster] ne $delay_master} {
+    $inst swapMaster $delay_master
+    dict set restored [$inst getName] 1
+  }
+  set_dont_touch [get_cells [$inst getName]]
+}
+puts "hold delay cells: $delay_cells, [dict size $restored] given back their delay cell master"
+
+# ------------------------------------------------------------------
 # Extraction
 # ------------------------------------------------------------------
 # The kit's OpenRCX rules, with the resistance per cut that sign-off's
@@ -125,11 +150,12 @@ repair_timing -setup -setup_margin $eco_setup_margin -max_utilization 85 \
   -skip_buffer_removal -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin -max_utilization 85
 
-# Cells present at routing stay; new and resized cells are legalized
+# Cells present at routing stay; new, resized and restored cells are
+# legalized
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $placed $name] &&
+  if {[dict exists $placed $name] && ![dict exists $restored $name] &&
       [lindex [dict get $placed $name] 1] eq [[$inst getMaster] getName] &&
       ![$inst isFixed]} {
     $inst setPlacementStatus LOCKED
