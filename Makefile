@@ -52,7 +52,7 @@ $(BUILD)/func_fast.inputs: $(BUILD)/4_5_func_slow.odb flow/hold.tcl flow/setting
 $(BUILD)/grt.inputs:       $(BUILD)/4_cts.odb flow/grt.tcl flow/settings.tcl flow/backend.tcl $(FUNC_SDC)
 $(BUILD)/route.inputs:     $(BUILD)/5_1_grt.odb flow/route.tcl flow/settings.tcl flow/backend.tcl
 $(BUILD)/eco.inputs:       $(BUILD)/5_2_route.odb flow/eco.tcl flow/settings.tcl flow/backend.tcl $(FUNC_SDC)
-$(BUILD)/final.inputs:     $(BUILD)/5_3_eco.odb flow/finish.tcl flow/settings.tcl flow/backend.tcl
+$(BUILD)/final.inputs:     $(BUILD)/5_2_route.odb flow/finish.tcl flow/settings.tcl flow/backend.tcl
 
 # ------------------------------------------------------------------
 # Stages
@@ -111,7 +111,9 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/grt.inputs
 $(BUILD)/5_2_route.odb: $(BUILD)/route.inputs
 	$(OPENROAD) -log $(BUILD)/5_2_route.log flow/route.tcl
 
-# Repair on the extracted layout, and the changed nets routed again
+# Repair on the extracted layout and a new route. Not yet part of the
+# flow to the final database: its one run (seventh pass) mended hold
+# but lost 1.1 ns of setup (runs/2026-12-25_seventh_pass.rst).
 $(BUILD)/5_3_eco.odb: $(BUILD)/eco.inputs
 	$(OPENROAD) -log $(BUILD)/5_3_eco.log flow/eco.tcl
 

@@ -4,6 +4,13 @@
 # The routed database is extracted as sign-off extracts it and repaired
 # for slew, capacitance, setup and hold. Cells that were placed at
 # routing stay where they are, and the design is routed again.
+#
+# Not yet part of the flow to the final database. Its one run, on the
+# seventh pass, took hold from -0.080 to -0.003 ns and left no antenna
+# net, but setup went from met to -1.141 ns at slow: the buffers that
+# its repair_design inserted (buf_1, such as fanout29893) drive 200 fF
+# and more after the new route, because the nets that the repair
+# changes had no parasitics but wire load models (EST-0027).
 
 source flow/backend.tcl
 set_thread_count $route_threads
