@@ -29,6 +29,10 @@ Date        Commit    Stage reached           WNS (ns)     TNS (ns)  Hold      O
 2026-12-24  68af354   placement, tree, hold   +0.047       \-        +0.008    \-          \-        \-         2026-12-24_fifth_pass.rst
 2026-12-24  68af354   global route            -0.716       -11.13    -0.109    0           \-        \-         2026-12-24_fifth_pass.rst
 2026-12-24  68af354   detailed route, GDS     -2.793       \-        -0.854    0           0          1.362      2026-12-24_fifth_pass.rst
+2026-12-24  3554890   tree, hold stages       +0.079       \-        +0.007    \-          \-        \-         2026-12-25_seventh_pass.rst
+2026-12-24  3554890   global route            -0.134       -6.439    +0.049    0           \-        \-         2026-12-25_seventh_pass.rst
+2026-12-25  3554890   detailed route, GDS     met          \-        -0.441    0           0         1.377      2026-12-25_seventh_pass.rst
+2026-12-25  cb4a00c   ECO stage, not kept     -1.141       -26.58    -0.003    0           \-        \-         2026-12-25_seventh_pass.rst
 ==========  ========  ======================  ===========  ========  ========  ==========  ========  =========  ====================================
 
 Area is the standard-cell area at that stage, without the ten SRAMs (0.779 mm2) and pads. The
@@ -43,3 +47,10 @@ The a8a0b15 row is sign-off's whole run on the second pass's placement and tree,
 with the saved antenna rounds: WNS is func at slow, hold the worst of every mode (capture
 at slow), and DRC the kit's decks on the filled GDS. The c04d3ea row's global route did not
 converge and was stopped.
+
+The 3554890 rows are the seventh pass. Its global-route row reads the estimate calibrated to
+extraction; its WNS is the worst core_clk path (ULPI inputs at fast read -0.619 ns there, a
+two-corner artefact). Its last row is sign-off's recorded run (runs/signoff.csv): setup met
+in every mode but one capture output (ulpi_b_stp, -0.115 ns), the hold figure the ULPI d
+output hold, DRC the kit's decks on the filled GDS (3 of 3 items). The cb4a00c row is the
+ECO stage on that routed database, extracted after its new route; it was not streamed out.

@@ -9,13 +9,11 @@ SRAMs in a 68-pad ring, at 115 MHz.
 
 <img src="runs/routed.png" width="320" alt="naxos_umb after detailed route">
 
-The picture shows the sealed, filled layout of the sixth pass (flow of commit 68af354),
-recorded in runs/2026-12-24_fifth_pass.rst: the two payload bank columns, the descriptor
+The picture shows the sealed, filled layout of the seventh pass (flow of commit 3554890),
+recorded in runs/2026-12-25_seventh_pass.rst: the two payload bank columns, the descriptor
 SRAMs in the lower centre and the pad ring. Detailed routing ended with no violation, and
-one antenna net was left after the two diode rounds. runs/congestion.png is its congestion
-map before detailed routing. The second pass (commit 12bc5c0) was signed off as a whole
-run (runs/2026-12-24_third_pass.rst), and its figures stand in the table below until the
-sixth pass's sign-off run is recorded.
+one antenna net was left after the three diode rounds. runs/congestion.png is its congestion
+map before detailed routing. Its whole sign-off run is recorded in runs/signoff.csv.
 
 The design is **not signed off**. The misses of the last sign-off run are listed in
 `signoff/pending` and in the run records. RTL freeze is declared at commit df62738 (section
@@ -28,24 +26,24 @@ the run that made it.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at slow 1.08 V 125 C | 8.695 ns in every mode | sign-off, extracted: func and mbist -2.793 ns (122 endpoints, from the descriptor BIST enable through drive-1 cells on long wires to functional clock gate enables); capture and shift met, output setup met in every mode | sixth pass, 68af354 flow |
-| Hold at every corner | no violation | sign-off: -0.854 ns at slow, requeue[6] to head[54] (60 endpoints); ULPI output enables -0.152 ns at fast (13 of 28 ports) | sixth pass, 68af354 flow |
+| Core clock, setup at slow 1.08 V 125 C | 8.695 ns in every mode | sign-off, extracted: met in func, mbist, capture and shift at every corner; output setup met but for capture at slow, -0.115 ns (ulpi_b_stp) | seventh pass, 3554890 flow |
+| Hold at every corner | no violation | sign-off: -0.031 ns at fast (func, mbist, capture; 4 endpoints); shift at its scan inputs -0.079 ns at fast (44 endpoints), -0.048 ns at slow (3); ULPI d output enables -0.441 ns at slow, -0.324 ns at fast (8 or 9 of 28 ports), where the global-route repair made four hold delay cells buf_1 | seventh pass, 3554890 flow |
 | Cells | about 31,000 | 49,842 synthesized, 11,066 flops (EP_CONTEXTS = 16) | sixth pass, b18bed9 |
-| Core utilization | 56% | 55.3% at the floorplan, 65.0% in the final layout | sixth pass, physical report |
+| Core utilization | 56% | 55.3% at the floorplan, 65.5% in the final layout | seventh pass, physical report |
 | Die | square, small | 2,540.16 um (core 1,814.40 um) | sixth pass |
-| Clock skew within a domain | within 0.3 ns of the mean (own target) | at slow, core_clk 0.620 ns and usb_clk 0.655 ns from the mean, spi_sclk 0.237 ns; sign-off's clock items (typical slew within 150 ps, port skew) pass | sixth pass, physical report and sign-off |
-| Capture arrival by domain (R10) | within 0.3 ns of core | slow: core 3.620, usb 3.667, spi 3.580 ns; typical and fast also within 0.3 ns | sixth pass, physical report |
+| Clock skew within a domain | within 0.3 ns of the mean (own target) | at slow, core_clk 0.564 ns and usb_clk 0.569 ns from the mean, spi_sclk 0.190 ns; sign-off's clock items (typical slew within 150 ps, port skew) pass, 35 of 35 | seventh pass, physical report and sign-off |
+| Capture arrival by domain (R10) | within 0.3 ns of core | slow: core 3.533, usb 3.650, spi 3.575 ns; typical and fast also within 0.3 ns | seventh pass, physical report |
 | Merger loop | at most 8 core cycles | 7 in the merger model; the workload gives no uncontended loop, the errors run checks 4 to 8 | bench, 52a2aaf |
 | Payload word wait | at most 7 core cycles | not printed: the workload run stops at its throughput check | bench, 52a2aaf |
 | Throughput a port (R5) | 57 MB/s | 56.28 MB/s host A in the window; 53.87 MB/s is the USB 2.0 bound of the downstream port with this mix | bench, df62738 |
 | Static IR drop, func | 2% at 1.25 times the load | not measured by sign-off (its workload run fails on the 57 MB/s bar); 0.78% VDD at 1.25 times a default activity, estimate | first pass, c5bb877 |
-| Static IR drop, shift | 2% at 1.25 times the load | 0.495% VDD, 0.416% VSS from the chain-shift activity | sixth pass, shift IR |
-| Shift groups | a quarter of the scan flops each, within 10% | 24.8, 25.8, 26.4, 23.0% of 11,064 | sixth pass, physical report |
-| Hold buffers | under 8% of standard-cell area | 3.55% (2,960 buffers) in the final layout | sixth pass, physical report |
-| Scan shift and BIST of ten SRAMs on the final netlist | pass | pass, all eight chains and all ten SRAMs | sixth pass, 68af354 flow |
-| Register check against the RTL | pass | pass, 38 of 37,554 points on random runs | sixth pass, sign-off |
-| Crossings | every crossing listed | pass, 24 of 24 items | sixth pass, sign-off |
-| DRC, LVS, antennas, density | clean | detailed route ended with no violation; LVS passes 25 of 25 items; one antenna net (u_device_b.packet_count[5], ratio 524 on Metal2); DRC of the sixth pass had not finished when its run was stopped (the second pass was DRC clean) | sixth pass, sign-off |
+| Static IR drop, shift | 2% at 1.25 times the load | 0.502% VDD, 0.420% VSS from the chain-shift activity | seventh pass, shift IR |
+| Shift groups | a quarter of the scan flops each, within 10% | 24.8, 25.8, 26.4, 23.0% of 11,064 | seventh pass, physical report |
+| Hold buffers | under 8% of standard-cell area | 3.40% (2,872 buffers) in the final layout | seventh pass, physical report |
+| Scan shift and BIST of ten SRAMs on the final netlist | pass | pass, all eight chains and all ten SRAMs | seventh pass, 3554890 flow |
+| Register check against the RTL | pass | fails: 1,029 of 11,906 registers differ and 842 are unpaired, while the final netlist is proved equal to the synthesized one (equiv) and 20 of 22 gate-level items pass; the sixth pass, from the same synthesized netlist, passed (38 of 37,554 points on random runs); cause not found | seventh pass, sign-off |
+| Crossings | every crossing listed | pass, 24 of 24 items | seventh pass, sign-off |
+| DRC, LVS, antennas, density | clean | DRC passes 3 of 3 items (868 markers inside the kit's pad cells, where a bond pad meets its I/O cell, not counted); LVS passes 25 of 25 items; one antenna net (u_device_b.packet_count[5], ratio 518.52 on Metal2); the sixth pass's DRC passed 3 of 3 items in a run of its own | seventh pass, sign-off |
 
 ## Status
 
@@ -62,6 +60,11 @@ placement, clock tree with balancing of early registers, hold repair per mode an
 corner, global and detailed route with antenna rounds, fill cells, seal ring, metal
 fill). Ten of the eleven bench runs pass, and the four-state simulation passes.
 
+The flow's stage `make eco` (flow/eco.tcl) repairs on the extracted routed layout and
+routes the design again. It is not part of the flow to the final database: its one run
+mended hold but lost 1.1 ns of setup, because its buffers were sized without wire
+parasitics (runs/2026-12-25_seventh_pass.rst, section 5).
+
 Open: every item of `signoff/pending`. The workload run fails R5's 57 MB/s a port, which
 USB 2.0 framing does not allow (a microframe carries at most about 53.9 MB/s of payload
 with this traffic, and no mix that keeps periodic traffic within 80% of the microframe
@@ -70,7 +73,7 @@ neither power nor IR, because its activity comes from that run. The bar needs a 
 
 One sign-off item cannot serve this design as the command stands: its routing check counts
 the 50 signal ports' bond pad openings on TopMetal2 as signal wires above Metal5 (seen
-again with signoff 1.6d). It is listed in `signoff/pending` with a reason starting with
+again with signoff 1.6d on the seventh pass). It is listed in `signoff/pending` with a reason starting with
 'tool:', and the floorplan check's routing-layer item (no routed signal wire above Metal5)
 stands in for it.
 
@@ -84,6 +87,7 @@ kit in `$PDK_ROOT`. `rumur` (Debian package) is needed for `make model` only.
 |---|---|
 | `make check` | the test command: lock, bench, coverage and mutants by `signoff`, the four-state simulation, the flow through placement, the floorplan and scan check, `signoff run --early`, and the bad-input cases of the own checks |
 | `make final` | every stage into build/flow, up to the routed final database |
+| `make eco` | repair on the extracted routed layout and a new route, into build/flow/5_3_eco.odb (outside `make final`) |
 | `make gds` | seal ring, stream-out and fill: build/flow/6_final.gds |
 | `make signoff` | the whole flow, then `signoff run` with `--record` and, beside it on other CPUs, the own checks (scan shift, BIST, physical report, shift IR, four-state simulation) |
 | `make model` | the Murphi models (outside CI) |
