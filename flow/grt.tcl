@@ -86,6 +86,20 @@ global_route -congestion_iterations 30 -allow_congestion -verbose \
 # functional session does not see. It swaps no pins, because a pin swap
 # in the sixth pass ignored the ULPI cone's dont_touch nets (ODB-0372).
 
+# The hold stages' delay cells are kept from resizing. In the seventh
+# pass this session's setup repair, with two corners where the
+# forwarded ULPI clocks take the slow latency at the fast corner, made
+# four of them buf_1 on the ULPI d output enable paths, and sign-off
+# read those outputs' hold at -0.441 ns.
+set delay_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match hold_delay_* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+    incr delay_cells
+  }
+}
+puts "hold delay cells kept: $delay_cells"
+
 set cap_scale 1.3
 calibrated_rc $cap_scale
 estimate_parasitics -global_routing
