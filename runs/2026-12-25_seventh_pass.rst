@@ -194,13 +194,18 @@ The project's own checks on its final netlist and layout (cores 0 to 4):
 7. Open, in order
 -----------------
 
-* Global route: keep the hold stages' delay cells from resizing (as the ECO stage does),
-  and time the ULPI ports in one-corner sessions there, so that the repair does not answer
-  the two-corner artefact.
+Commit b09e65f makes the delay-cell and hold-margin changes below; the eighth pass, from the hold stages on
+the seventh pass's tree, was started with them and had not reached detailed routing when
+this record was written.
+
+* Global route: keep the hold stages' delay cells from resizing (b09e65f, as the ECO stage
+  does), and time the ULPI ports in one-corner sessions there, so that the repair does not
+  answer the two-corner artefact.
+* Hold stages: repair to 0.1 ns more than the common margin (b09e65f), for the up to
+  0.086 ns that hold lost from placement to sign-off.
 * ECO stage: give the nets that its repair changes parasitics from the calibrated placement
   estimate before the extracted ones are read, so that new buffers are sized for their
   wires; then judge it again on its extracted result before it joins the flow.
-* Shift hold at SCD pins (44 endpoints at fast): the ECO stage repairs func mode only.
 * The antenna net: a long Metal2 run on the core's edge that diodes do not cure; the ECO
   stage's new route left none.
 * Utilization and per-domain skew, the register check, the capture output, the ULPI pads'

@@ -13,7 +13,9 @@ The picture shows the sealed, filled layout of the seventh pass (flow of commit 
 recorded in runs/2026-12-25_seventh_pass.rst: the two payload bank columns, the descriptor
 SRAMs in the lower centre and the pad ring. Detailed routing ended with no violation, and
 one antenna net was left after the three diode rounds. runs/congestion.png is its congestion
-map before detailed routing. Its whole sign-off run is recorded in runs/signoff.csv.
+map before detailed routing. Its whole sign-off run is recorded in runs/signoff.csv. The
+flow has changed since in two stages (commit b09e65f: the hold stages' margin, and the
+global route's hold delay cells), whose pass has no routed result yet.
 
 The design is **not signed off**. The misses of the last sign-off run are listed in
 `signoff/pending` and in the run records. RTL freeze is declared at commit df62738 (section
