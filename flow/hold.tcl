@@ -30,12 +30,6 @@ read_sdc constraints/$mode.sdc
 # The raised uncertainty is this session's only: the committed SDC is
 # unchanged.
 set forwarded_hold_margin 0.25
-
-# The stages repair to 0.1 ns more than the common hold margin. In the
-# seventh pass, hold read at placement +0.007 ns (shift, fast) and
-# +0.029 ns (func, fast) came to -0.079 ns and -0.031 ns in sign-off's
-# extracted timing, a loss of up to 0.086 ns.
-set stage_hold_margin [expr {$hold_margin + 0.1}]
 foreach clock [get_clocks -quiet {ulpi_a_clk ulpi_b_clk ulpi_d_clk}] {
   set_clock_uncertainty -hold [expr {0.05 + $forwarded_hold_margin}] $clock
 }
@@ -84,7 +78,7 @@ set_dont_use $dont_use
 estimate_parasitics -placement
 
 report_worst_slack -min -digits 3 > $reports/hold_${mode}_${corner}_before.txt
-repair_timing -hold -hold_margin $stage_hold_margin -max_utilization 80
+repair_timing -hold -hold_margin $hold_margin -max_utilization 80
 detailed_placement
 estimate_parasitics -placement
 
@@ -118,7 +112,7 @@ for {set round 0} {$round < 6} {incr round} {
   }
   foreach endpoint $endpoints {
     lassign $endpoint pin slack path_pins
-    set cells [expr {min($chain_max, max(1, int(ceil(($stage_hold_margin - $slack) / $cell_delay))))}]
+    set cells [expr {min($chain_max, max(1, int(ceil(($hold_margin - $slack) / $cell_delay))))}]
 
     # A capture mux's test input on the path takes the delay
     set target {}

@@ -194,15 +194,23 @@ The project's own checks on its final netlist and layout (cores 0 to 4):
 7. Open, in order
 -----------------
 
-Commit b09e65f makes the delay-cell and hold-margin changes below; the eighth pass, from the hold stages on
-the seventh pass's tree, was started with them and had not reached detailed routing when
-this record was written.
+Commit b09e65f made the first two changes below, and the eighth pass was started with them
+from the hold stages on the seventh pass's tree. With 0.1 ns more hold margin the shift
+stage at fast found 4,831 endpoints short and inserted 5,056 hold buffers (1,509 in the
+seventh pass), and the capture stage at fast 1,041 (182), on scan paths whose slack lay
+between 0 and 0.15 ns, against 2,872 hold buffers in the whole of the seventh pass's final
+layout. That pass was stopped at global route and the margin taken back in the next commit;
+the pass was started again from the global route with the delay-cell change
+alone, and had not reached detailed routing when this record was written.
 
 * Global route: keep the hold stages' delay cells from resizing (b09e65f, as the ECO stage
   does), and time the ULPI ports in one-corner sessions there, so that the repair does not
   answer the two-corner artefact.
-* Hold stages: repair to 0.1 ns more than the common margin (b09e65f), for the up to
-  0.086 ns that hold lost from placement to sign-off.
+* Hold after routing: the seventh pass lost up to 0.086 ns from placement to sign-off
+  (shift at fast -0.079 ns at 44 SCD pins, func at fast -0.031 ns). A margin on every
+  endpoint costs too many buffers; delay cells at the endpoints that miss on extracted
+  parasitics, as the ECO stage's hold repair does in func mode, are the next step, for the
+  test modes as well.
 * ECO stage: give the nets that its repair changes parasitics from the calibrated placement
   estimate before the extracted ones are read, so that new buffers are sized for their
   wires; then judge it again on its extracted result before it joins the flow.

@@ -14,8 +14,8 @@ recorded in runs/2026-12-25_seventh_pass.rst: the two payload bank columns, the 
 SRAMs in the lower centre and the pad ring. Detailed routing ended with no violation, and
 one antenna net was left after the three diode rounds. runs/congestion.png is its congestion
 map before detailed routing. Its whole sign-off run is recorded in runs/signoff.csv. The
-flow has changed since in two stages (commit b09e65f: the hold stages' margin, and the
-global route's hold delay cells), whose pass has no routed result yet.
+flow has changed since in one stage (the global route keeps the hold stages' delay cells),
+and that pass has no routed result yet.
 
 The design is **not signed off**. The misses of the last sign-off run are listed in
 `signoff/pending` and in the run records. RTL freeze is declared at commit df62738 (section
