@@ -173,8 +173,11 @@ their typical slew are gone. Two misses are new:
   same; equiv proves the final netlist equal to it, register by register with clocks and
   resets, and gatesim passes 20 of 22 items on it as before. The unpaired registers carry
   the same names on both sides (``u_link_d.bus_state[0]`` is listed as having no partner in
-  the RTL and in the final netlist alike). The cause is not found; the item stands in
-  signoff/pending.
+  the RTL and in the final netlist alike). Run alone again on the sixth pass's final netlist
+  (``signoff run --only rtl``, 950 s), the check passed as before, with 38 of 37,554 points
+  resting on random cycles, so its verdict repeats. Between the two final netlists lie the
+  seventh pass's tree (a buf_8 at each of the 348 functional clock gates) and its repairs.
+  The cause is not found; the item stands in signoff/pending.
 
 The project's own checks on its final netlist and layout (cores 0 to 4):
 
