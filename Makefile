@@ -51,8 +51,9 @@ $(BUILD)/func_slow.inputs: $(BUILD)/4_4_mbist.odb flow/hold.tcl flow/settings.tc
 $(BUILD)/func_fast.inputs: $(BUILD)/4_5_func_slow.odb flow/hold.tcl flow/settings.tcl flow/backend.tcl $(FUNC_SDC)
 $(BUILD)/grt.inputs:       $(BUILD)/4_cts.odb flow/grt.tcl flow/settings.tcl flow/backend.tcl $(FUNC_SDC)
 $(BUILD)/route.inputs:     $(BUILD)/5_1_grt.odb flow/route.tcl flow/settings.tcl flow/backend.tcl
-$(BUILD)/eco.inputs:       $(BUILD)/5_2_route.odb flow/eco.tcl flow/settings.tcl flow/backend.tcl $(FUNC_SDC)
-$(BUILD)/final.inputs:     $(BUILD)/5_2_route.odb flow/finish.tcl flow/settings.tcl flow/backend.tcl
+$(BUILD)/extract.inputs:   $(BUILD)/5_2_route.odb flow/eco_extract.tcl flow/settings.tcl flow/backend.tcl
+$(BUILD)/eco.inputs:       $(BUILD)/5_2_route.odb $(BUILD)/5_3_route_fast.spef flow/eco_hold.tcl flow/hold_cells.tcl flow/eco_route.tcl flow/settings.tcl flow/backend.tcl $(SDC)
+$(BUILD)/final.inputs:     $(BUILD)/5_3_eco.odb flow/finish.tcl flow/settings.tcl flow/backend.tcl
 
 # ------------------------------------------------------------------
 # Stages
@@ -111,11 +112,22 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/grt.inputs
 $(BUILD)/5_2_route.odb: $(BUILD)/route.inputs
 	$(OPENROAD) -log $(BUILD)/5_2_route.log flow/route.tcl
 
-# Repair on the extracted layout and a new route. Not yet part of the
-# flow to the final database: its one run (seventh pass) mended hold
-# but lost 1.1 ns of setup (runs/2026-12-25_seventh_pass.rst).
+# Hold ECO on the routed layout: extraction, one hold session a mode
+# and corner on the extracted parasitics, and a route of the nets that
+# the sessions changed, with every other wire kept.
+$(BUILD)/5_3_route_fast.spef: $(BUILD)/extract.inputs
+	$(OPENROAD) -log $(BUILD)/5_3_extract.log flow/eco_extract.tcl
+
+ECO_SESSIONS := shift:fast shift:slow capture:fast mbist:fast func:fast func:slow
 $(BUILD)/5_3_eco.odb: $(BUILD)/eco.inputs
-	$(OPENROAD) -log $(BUILD)/5_3_eco.log flow/eco.tcl
+	input=$(BUILD)/5_2_route.odb; nets=; \
+	for session in $(ECO_SESSIONS); do \
+	  mode=$${session%:*}; corner=$${session#*:}; output=$(BUILD)/5_3_eco_$${mode}_$${corner}.odb; \
+	  MODE=$$mode CORNER=$$corner INPUT=$$input OUTPUT=$$output SPEF=$(BUILD)/5_3_route_$$corner.spef \
+	    $(OPENROAD) -log $(BUILD)/5_3_eco_$${mode}_$${corner}.log flow/eco_hold.tcl || exit 1; \
+	  input=$$output; nets="$$nets $(BUILD)/5_3_eco_$${mode}_$${corner}.nets"; \
+	done; \
+	INPUT=$$input NETS="$$nets" OUTPUT=$@ $(OPENROAD) -log $(BUILD)/5_3_eco_route.log flow/eco_route.tcl
 
 $(BUILD)/6_final.odb: $(BUILD)/final.inputs
 	$(OPENROAD) -log $(BUILD)/6_final.log flow/finish.tcl

@@ -4,7 +4,7 @@
 
 source flow/backend.tcl
 set_thread_count $threads
-read_views slow $build/5_2_route.odb
+read_views slow $build/5_3_eco.odb
 
 check_placement
 

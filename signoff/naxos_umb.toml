@@ -4,7 +4,12 @@
 
 include  = "signoff/naxos_umb.limits.toml"
 design   = "design.json"
-patience = 3                     # about 60,000 cells and ten SRAMs in one flat level
+# About 60,000 cells and ten SRAMs in one flat level. In the seventh
+# pass's whole run the register check (rtl) stood an hour after reading
+# the RTL, at a step that took three minutes in a run of its own, then
+# read the RTL a second time, optimised, and failed; alone, on the same
+# netlist, it passed 7 of 7 items in 985 s. The tools get twice the time.
+patience = 6
 
 [files]
 synth = "build/flow/1_synth.v"

@@ -62,10 +62,12 @@ placement, clock tree with balancing of early registers, hold repair per mode an
 corner, global and detailed route with antenna rounds, fill cells, seal ring, metal
 fill). Ten of the eleven bench runs pass, and the four-state simulation passes.
 
-The flow's stage `make eco` (flow/eco.tcl) repairs on the extracted routed layout and
-routes the design again. It is not part of the flow to the final database: its one run
-mended hold but lost 1.1 ns of setup, because its buffers were sized without wire
-parasitics (runs/2026-12-25_seventh_pass.rst, section 5).
+The flow's stage `make eco` repairs hold on the extracted routed layout: the layout is
+extracted as sign-off extracts it (flow/eco_extract.tcl), hold is repaired in one session
+a mode and corner with only new cells, among the routed cells held in place
+(flow/eco_hold.tcl), and the nets that changed are routed again with every other wire
+kept (flow/eco_route.tcl). The final database is taken from it. Its trial on the seventh
+pass's routed layout is recorded in runs/2026-12-25_hold_eco.rst.
 
 Open: every item of `signoff/pending`. The workload run fails R5's 57 MB/s a port, which
 USB 2.0 framing does not allow (a microframe carries at most about 53.9 MB/s of payload
@@ -88,8 +90,8 @@ kit in `$PDK_ROOT`. `rumur` (Debian package) is needed for `make model` only.
 | Command | What it does |
 |---|---|
 | `make check` | the test command: lock, bench, coverage and mutants by `signoff`, the four-state simulation, the flow through placement, the floorplan and scan check, `signoff run --early`, and the bad-input cases of the own checks |
-| `make final` | every stage into build/flow, up to the routed final database |
-| `make eco` | repair on the extracted routed layout and a new route, into build/flow/5_3_eco.odb (outside `make final`) |
+| `make final` | every stage into build/flow, up to the routed final database after the hold ECO |
+| `make eco` | hold repair on the extracted routed layout and a route of the changed nets, into build/flow/5_3_eco.odb |
 | `make gds` | seal ring, stream-out and fill: build/flow/6_final.gds |
 | `make signoff` | the whole flow, then `signoff run` with `--record` and, beside it on other CPUs, the own checks (scan shift, BIST, physical report, shift IR, four-state simulation) |
 | `make model` | the Murphi models (outside CI) |
