@@ -44,11 +44,11 @@ $(BUILD)/scan.inputs:      $(BUILD)/3_1_global.odb flow/scan.tcl flow/settings.t
 $(BUILD)/place.inputs:     $(BUILD)/3_2_scan.odb flow/repair.tcl flow/settings.tcl flow/backend.tcl $(FUNC_SDC)
 $(BUILD)/cts.inputs:       $(BUILD)/3_place.odb flow/cts.tcl flow/settings.tcl flow/backend.tcl $(FUNC_SDC)
 $(BUILD)/balance.inputs:   $(BUILD)/4_1_cts.odb flow/balance.tcl flow/settings.tcl flow/backend.tcl constraints/capture.sdc $(SHARED_SDC)
-$(BUILD)/shift.inputs:     $(BUILD)/4_1_balance.odb flow/hold.tcl flow/settings.tcl flow/backend.tcl constraints/shift.sdc $(SHARED_SDC)
-$(BUILD)/capture.inputs:   $(BUILD)/4_2_shift.odb flow/hold.tcl flow/settings.tcl flow/backend.tcl constraints/capture.sdc $(SHARED_SDC)
-$(BUILD)/mbist.inputs:     $(BUILD)/4_3_capture.odb flow/hold.tcl flow/settings.tcl flow/backend.tcl constraints/mbist.sdc $(SHARED_SDC)
-$(BUILD)/func_slow.inputs: $(BUILD)/4_4_mbist.odb flow/hold.tcl flow/settings.tcl flow/backend.tcl $(FUNC_SDC)
-$(BUILD)/func_fast.inputs: $(BUILD)/4_5_func_slow.odb flow/hold.tcl flow/settings.tcl flow/backend.tcl $(FUNC_SDC)
+$(BUILD)/shift.inputs:     $(BUILD)/4_1_balance.odb flow/hold.tcl flow/hold_cells.tcl flow/settings.tcl flow/backend.tcl constraints/shift.sdc $(SHARED_SDC)
+$(BUILD)/capture.inputs:   $(BUILD)/4_2_shift.odb flow/hold.tcl flow/hold_cells.tcl flow/settings.tcl flow/backend.tcl constraints/capture.sdc $(SHARED_SDC)
+$(BUILD)/mbist.inputs:     $(BUILD)/4_3_capture.odb flow/hold.tcl flow/hold_cells.tcl flow/settings.tcl flow/backend.tcl constraints/mbist.sdc $(SHARED_SDC)
+$(BUILD)/func_slow.inputs: $(BUILD)/4_4_mbist.odb flow/hold.tcl flow/hold_cells.tcl flow/settings.tcl flow/backend.tcl $(FUNC_SDC)
+$(BUILD)/func_fast.inputs: $(BUILD)/4_5_func_slow.odb flow/hold.tcl flow/hold_cells.tcl flow/settings.tcl flow/backend.tcl $(FUNC_SDC)
 $(BUILD)/grt.inputs:       $(BUILD)/4_cts.odb flow/grt.tcl flow/settings.tcl flow/backend.tcl $(FUNC_SDC)
 $(BUILD)/route.inputs:     $(BUILD)/5_1_grt.odb flow/route.tcl flow/settings.tcl flow/backend.tcl
 $(BUILD)/extract.inputs:   $(BUILD)/5_2_route.odb flow/eco_extract.tcl flow/settings.tcl flow/backend.tcl

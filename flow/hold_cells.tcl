@@ -1,9 +1,8 @@
 # ------------------------------------------------------------------
 # hold_cells.tcl    ULPI input cone and hold delay cells at endpoints
 # ------------------------------------------------------------------
-# Procedures of the hold repair on the routed layout (eco_hold.tcl),
-# written from the steps of the hold stages after the clock tree
-# (hold.tcl).
+# Procedures shared by the hold stages after the clock tree (hold.tcl)
+# and the hold repair on the routed layout (eco_hold.tcl).
 
 # The nets from the ULPI input pads through logic to the first
 # registers and pads carry the round trip and the raw dir and nxt, so
