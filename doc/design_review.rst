@@ -205,6 +205,16 @@ and to the runs of ``make model``.
      - high
      - None in the design. The bar needs a decision on the requirement.
      - Bench ``workload`` (R5).
+   * - R25
+     - In capture the ULPI d data pads' output enable is timed from the core_clk pin against
+       a 9 ns output budget, with the link flop's clock arrival (3.86 ns at slow) in the
+       path, while in func and mbist the same path carries the hold delay of R22 against
+       the forwarded clock. A delay cell's delay at slow is about three times its delay at
+       fast, so the hold wanted at fast costs the capture setup at slow.
+     - medium
+     - None yet. Delay alone cannot meet both; the flop's clock arrival in capture or the
+       path after the flop has to shorten.
+     - Output setup in capture at slow (sign-off).
 
 Coverage by the testbench and runs
 ==================================
@@ -253,4 +263,6 @@ R22    func hold at slow after the hold stages (estimate, second pass)     +0.13
        output hold at every corner (sign-off)                              no run yet
 R23    hold in capture from the ULPI inputs (sign-off, a8a0b15 flow)       fail (-3.767)
 R24    bench ``workload``                                                  fail (56.28)
+R25    output setup in capture at slow (sign-off, hold ECO trial on the    fail (-0.730)
+       seventh pass)
 =====  ==================================================================  ============
