@@ -33,6 +33,7 @@ Date        Commit    Stage reached           WNS (ns)     TNS (ns)  Hold      O
 2026-12-24  3554890   global route            -0.134       -6.439    +0.049    0           \-        \-         2026-12-25_seventh_pass.rst
 2026-12-25  3554890   detailed route, GDS     met          \-        -0.441    0           0         1.377      2026-12-25_seventh_pass.rst
 2026-12-25  cb4a00c   ECO stage, not kept     -1.141       -26.58    -0.003    0           \-        \-         2026-12-25_seventh_pass.rst
+2026-12-25  7fa36ac   hold ECO trial          +0.164       \-        +0.046    \-          0         \-         2026-12-25_hold_eco.rst
 ==========  ========  ======================  ===========  ========  ========  ==========  ========  =========  ====================================
 
 Area is the standard-cell area at that stage, without the ten SRAMs (0.779 mm2) and pads. The
@@ -54,3 +55,6 @@ two-corner artefact). Its last row is sign-off's recorded run (runs/signoff.csv)
 in every mode but one capture output (ulpi_b_stp, -0.115 ns), the hold figure the ULPI d
 output hold, DRC the kit's decks on the filled GDS (3 of 3 items). The cb4a00c row is the
 ECO stage on that routed database, extracted after its new route; it was not streamed out.
+The 7fa36ac row is the hold ECO on the seventh pass's routed database, judged by sign-off's
+slack check: hold met in every mode and corner, DRC the router's count; capture output
+setup at slow -0.730 ns.
