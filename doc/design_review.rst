@@ -213,7 +213,9 @@ and to the runs of ``make model``.
        fast, so the hold wanted at fast costs the capture setup at slow.
      - medium
      - None yet. Delay alone cannot meet both; the flop's clock arrival in capture or the
-       path after the flop has to shorten.
+       path after the flop has to shorten. The d port's data pads carry no scan data, so an
+       output enable held by ``test_mode`` would take the path out of capture timing: an RTL
+       change, for the next pass.
      - Output setup in capture at slow (sign-off).
 
 Coverage by the testbench and runs
