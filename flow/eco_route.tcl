@@ -2,9 +2,10 @@
 # eco_route.tcl    Route of the nets that the hold ECO changed
 # ------------------------------------------------------------------
 # The database comes from INPUT and the names of the changed nets from
-# the files in NETS. The global router takes up only those nets, from
-# the guides that the routed database keeps for all others, and the
-# detailed router routes them again with every other wire in place.
+# the files in NETS. Their wires come off, and the detailed router
+# routes them again, from the guides that the routed database keeps and
+# from guides made here for the new nets, with every other wire in
+# place. The stage fails if any signal net is left without a wire.
 
 source flow/backend.tcl
 set_thread_count $route_threads
@@ -12,9 +13,10 @@ read_views slow $::env(INPUT)
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
 set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
 
-# The hold sessions' dont_touch marks would stop the pin reconnection
-# below and the antenna diodes, and no timing repair follows.
+# The hold sessions' dont_touch marks would stop the antenna diodes,
+# and no timing repair follows.
 foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
@@ -35,23 +37,53 @@ foreach path $::env(NETS) {
 }
 puts "ECO route: [dict size $changed] changed nets"
 
-# The global-route stage's layer adjustments
-set route_adjustments {Metal2 0.35 Metal3 0.25 Metal4 0.1 Metal5 0.1}
-dict for {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+# ------------------------------------------------------------------
+# Route guides for the new nets
+# ------------------------------------------------------------------
+# The changed nets that were routed before keep their guides. The nets
+# that the hold sessions created have none, and an incremental global
+# route opened in this session takes up no net ("rerouting 0 nets",
+# seen on the eighth pass, whose sign-off then found 102 such nets
+# open). Each signal net without a guide gets one over its pins' bounding
+# box, widened by a global-route cell on each side, on Metal1 to Metal4.
+# The new nets join a delay cell to the pin it was placed beside, so
+# the boxes are small.
 
-# The incremental router takes up the nets whose connections change
-# while it is open, so each changed net has one pin connected again.
-global_route -start_incremental
-foreach name [dict keys $changed] {
-  set net   [$block findNet $name]
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm eq ""} continue
-  $iterm disconnect
-  $iterm connect $net
+set grid_x [[$block getGCellGrid] getGridX]
+set gcell  [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+set die    [$block getDieArea]
+set guide_layers {}
+foreach name {Metal1 Metal2 Metal3 Metal4} {
+  lappend guide_layers [$tech findLayer $name]
 }
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+set guided 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getGuides]]} continue
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    lappend boxes [$iterm getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend boxes [$bterm getBBox]
+  }
+  if {[llength $boxes] < 2} continue
+  set x0 [$die xMax]; set y0 [$die yMax]; set x1 [$die xMin]; set y1 [$die yMin]
+  foreach box $boxes {
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  set x0 [expr {max([$die xMin], (int(floor(double($x0) / $gcell)) - 1) * $gcell)}]
+  set y0 [expr {max([$die yMin], (int(floor(double($y0) / $gcell)) - 1) * $gcell)}]
+  set x1 [expr {min([$die xMax], (int(ceil(double($x1) / $gcell)) + 1) * $gcell)}]
+  set y1 [expr {min([$die yMax], (int(ceil(double($y1) / $gcell)) + 1) * $gcell)}]
+  foreach layer $guide_layers {
+    odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+  }
+  incr guided
+}
+puts "ECO route: guides made for $guided nets"
 
 set unrouted 0
 foreach name [dict keys $changed] {
@@ -83,5 +115,17 @@ if {$refill} {
   check_placement
 }
 check_antennas -report_file $reports/eco_antennas.txt
+
+# Every signal net with two pins or more must have a wire
+set open {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    lappend open [$net getName]
+  }
+}
+if {[llength $open]} {
+  error "ECO route: [llength $open] nets without a wire: [lrange $open 0 9]"
+}
 
 write_db $::env(OUTPUT)
