@@ -9,13 +9,14 @@ SRAMs in a 68-pad ring, at 115 MHz.
 
 <img src="runs/routed.png" width="320" alt="naxos_umb after detailed route">
 
-The picture shows the sealed, filled layout of the seventh pass (flow of commit 3554890),
-recorded in runs/2026-12-25_seventh_pass.rst: the two payload bank columns, the descriptor
-SRAMs in the lower centre and the pad ring. Detailed routing ended with no violation, and
-one antenna net was left after the three diode rounds. runs/congestion.png is its congestion
-map before detailed routing. Its whole sign-off run is recorded in runs/signoff.csv. The
-flow has changed since in one stage (the global route keeps the hold stages' delay cells),
-and that pass has no routed result yet.
+The picture shows the sealed, filled layout of the eighth pass, built by `make signoff` from
+a clean checkout (flow of commit 7fa36ac) and recorded in runs/2026-12-25_eighth_pass.rst:
+the two payload bank columns, the descriptor SRAMs in the lower centre and the pad ring.
+runs/congestion.png is its congestion map before detailed routing. Its whole sign-off run
+is the last row set of runs/signoff.csv. In that layout 102 nets that the hold ECO created
+were left without a wire; the ECO's route was mended afterwards (commit c5addc3) and
+checked on the same routed database (routing, parasitics, equiv, slack, LVS), as the record
+says, but has not had a whole run.
 
 The design is **not signed off**. The misses of the last sign-off run are listed in
 `signoff/pending` and in the run records. RTL freeze is declared at commit df62738 (section
@@ -28,23 +29,23 @@ the run that made it.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at slow 1.08 V 125 C | 8.695 ns in every mode | sign-off, extracted: met in func, mbist, capture and shift at every corner; output setup met but for capture at slow, -0.115 ns (ulpi_b_stp) | seventh pass, 3554890 flow |
-| Hold at every corner | no violation | sign-off: -0.031 ns at fast (func, mbist, capture; 4 endpoints); shift at its scan inputs -0.079 ns at fast (44 endpoints), -0.048 ns at slow (3); ULPI d output enables -0.441 ns at slow, -0.324 ns at fast (8 or 9 of 28 ports), where the global-route repair made four hold delay cells buf_1 | seventh pass, 3554890 flow |
+| Core clock, setup at slow 1.08 V 125 C | 8.695 ns in every mode | sign-off, extracted: met in func, mbist, capture and shift at every corner, worst +0.193 ns (func at slow); output setup met but for capture at slow, -0.504 ns at 9 of 22 ULPI outputs (review finding R25) | eighth pass, 7fa36ac flow, ECO route of c5addc3 |
+| Hold at every corner | no violation | sign-off: met in every mode and corner, worst +0.061 ns (shift at fast), outputs +0.092 ns; before the hold ECO the seventh pass read -0.079 ns | eighth pass, 7fa36ac flow, ECO route of c5addc3 |
 | Cells | about 31,000 | 49,842 synthesized, 11,066 flops (EP_CONTEXTS = 16) | sixth pass, b18bed9 |
-| Core utilization | 56% | 55.3% at the floorplan, 65.5% in the final layout | seventh pass, physical report |
+| Core utilization | 56% | 55.3% at the floorplan, 65.6% in the final layout | eighth pass, physical report |
 | Die | square, small | 2,540.16 um (core 1,814.40 um) | sixth pass |
-| Clock skew within a domain | within 0.3 ns of the mean (own target) | at slow, core_clk 0.564 ns and usb_clk 0.569 ns from the mean, spi_sclk 0.190 ns; sign-off's clock items (typical slew within 150 ps, port skew) pass, 35 of 35 | seventh pass, physical report and sign-off |
-| Capture arrival by domain (R10) | within 0.3 ns of core | slow: core 3.533, usb 3.650, spi 3.575 ns; typical and fast also within 0.3 ns | seventh pass, physical report |
+| Clock skew within a domain | within 0.3 ns of the mean (own target) | at slow, core_clk 0.564 ns and usb_clk 0.569 ns from the mean, spi_sclk 0.190 ns; sign-off's clock items (typical slew within 150 ps, port skew) pass, 35 of 35 | eighth pass, physical report and sign-off |
+| Capture arrival by domain (R10) | within 0.3 ns of core | slow: core 3.533, usb 3.650, spi 3.575 ns; typical and fast also within 0.3 ns | eighth pass, physical report |
 | Merger loop | at most 8 core cycles | 7 in the merger model; the workload gives no uncontended loop, the errors run checks 4 to 8 | bench, 52a2aaf |
 | Payload word wait | at most 7 core cycles | not printed: the workload run stops at its throughput check | bench, 52a2aaf |
 | Throughput a port (R5) | 57 MB/s | 56.28 MB/s host A in the window; 53.87 MB/s is the USB 2.0 bound of the downstream port with this mix | bench, df62738 |
 | Static IR drop, func | 2% at 1.25 times the load | not measured by sign-off (its workload run fails on the 57 MB/s bar); 0.78% VDD at 1.25 times a default activity, estimate | first pass, c5bb877 |
-| Static IR drop, shift | 2% at 1.25 times the load | 0.502% VDD, 0.420% VSS from the chain-shift activity | seventh pass, shift IR |
-| Shift groups | a quarter of the scan flops each, within 10% | 24.8, 25.8, 26.4, 23.0% of 11,064 | seventh pass, physical report |
-| Hold buffers | under 8% of standard-cell area | 3.40% (2,872 buffers) in the final layout | seventh pass, physical report |
-| Scan shift and BIST of ten SRAMs on the final netlist | pass | pass, all eight chains and all ten SRAMs | seventh pass, 3554890 flow |
-| Register check against the RTL | pass | fails: 1,029 of 11,906 registers differ and 842 are unpaired, while the final netlist is proved equal to the synthesized one (equiv) and 20 of 22 gate-level items pass; the sixth pass, from the same synthesized netlist, passed (38 of 37,554 points on random runs); cause not found | seventh pass, sign-off |
-| Crossings | every crossing listed | pass, 24 of 24 items | seventh pass, sign-off |
+| Static IR drop, shift | 2% at 1.25 times the load | 0.502% VDD, 0.421% VSS from the chain-shift activity | eighth pass, shift IR |
+| Shift groups | a quarter of the scan flops each, within 10% | 24.8, 25.8, 26.4, 23.0% of 11,064 | eighth pass, physical report |
+| Hold buffers | under 8% of standard-cell area | 3.70% (3,136 buffers) in the final layout | eighth pass, physical report |
+| Scan shift and BIST of ten SRAMs on the final netlist | pass | pass, all eight chains and all ten SRAMs | eighth pass |
+| Register check against the RTL | pass | pass, 7 of 7 items (38 of 37,554 points on random runs); the seventh pass's whole run had failed it after an hour at a step that takes three minutes alone, and the tools now get twice the time | eighth pass, sign-off |
+| Crossings | every crossing listed | pass, 24 of 24 items | eighth pass, sign-off |
 | DRC, LVS, antennas, density | clean | DRC passes 3 of 3 items (868 markers inside the kit's pad cells, where a bond pad meets its I/O cell, not counted); LVS passes 25 of 25 items; one antenna net (u_device_b.packet_count[5], ratio 518.52 on Metal2); the sixth pass's DRC passed 3 of 3 items in a run of its own | seventh pass, sign-off |
 
 ## Status
@@ -59,15 +60,22 @@ Closed: the specification, interface and review documents, the two Murphi models
 full RTL, the mode constraints, the crossing list, and a flow of the project's own from
 synthesis to a sealed, filled GDS (synthesis with clock gates, scan, floorplan, grid,
 placement, clock tree with balancing of early registers, hold repair per mode and per
-corner, global and detailed route with antenna rounds, fill cells, seal ring, metal
-fill). Ten of the eleven bench runs pass, and the four-state simulation passes.
+corner, global and detailed route with antenna rounds, hold ECO on the extracted layout,
+fill cells, seal ring, metal fill), run by `make signoff` from a clean checkout. Ten of the eleven bench runs pass, and the four-state simulation passes.
 
 The flow's stage `make eco` repairs hold on the extracted routed layout: the layout is
 extracted as sign-off extracts it (flow/eco_extract.tcl), hold is repaired in one session
 a mode and corner with only new cells, among the routed cells held in place
 (flow/eco_hold.tcl), and the nets that changed are routed again with every other wire
-kept (flow/eco_route.tcl). The final database is taken from it. Its trial on the seventh
-pass's routed layout is recorded in runs/2026-12-25_hold_eco.rst.
+kept (flow/eco_route.tcl); new nets get route guides of their own, and the stage stops if
+any net is left without a wire. The final database is taken from it. Its trial on the
+seventh pass's routed layout is recorded in runs/2026-12-25_hold_eco.rst.
+
+Capture output setup at slow misses at the ULPI d data pads (R25): their output enable
+carries the hold delay that the forwarded ulpi_d_clk needs in func, and in capture the
+same path is timed from the core_clk pin with the link flop's 3.86 ns clock arrival. A
+delay cell costs about three times as much at slow as it gives at fast, so no delay meets
+both; the proposed RTL change for the next pass is in doc/design_review.rst.
 
 Open: every item of `signoff/pending`. The workload run fails R5's 57 MB/s a port, which
 USB 2.0 framing does not allow (a microframe carries at most about 53.9 MB/s of payload
@@ -77,7 +85,7 @@ neither power nor IR, because its activity comes from that run. The bar needs a 
 
 One sign-off item cannot serve this design as the command stands: its routing check counts
 the 50 signal ports' bond pad openings on TopMetal2 as signal wires above Metal5 (seen
-again with signoff 1.6d on the seventh pass). It is listed in `signoff/pending` with a reason starting with
+again with signoff 1.6d on the seventh and eighth passes). It is listed in `signoff/pending` with a reason starting with
 'tool:', and the floorplan check's routing-layer item (no routed signal wire above Metal5)
 stands in for it.
 
