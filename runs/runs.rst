@@ -34,6 +34,9 @@ Date        Commit    Stage reached           WNS (ns)     TNS (ns)  Hold      O
 2026-12-25  3554890   detailed route, GDS     met          \-        -0.441    0           0         1.377      2026-12-25_seventh_pass.rst
 2026-12-25  cb4a00c   ECO stage, not kept     -1.141       -26.58    -0.003    0           \-        \-         2026-12-25_seventh_pass.rst
 2026-12-25  7fa36ac   hold ECO trial          +0.164       \-        +0.046    \-          0         \-         2026-12-25_hold_eco.rst
+2026-12-25  51a9e15   global route, clean     -0.761       -7.645    +0.049    0           \-        \-         2026-12-25_eighth_pass.rst
+2026-12-25  7fa36ac   route, ECO, GDS         +0.191       \-        +0.062    0           3 of 3    1.382      2026-12-25_eighth_pass.rst
+2026-12-25  c5addc3   ECO route mended        +0.193       \-        +0.061    \-          0         1.382      2026-12-25_eighth_pass.rst
 ==========  ========  ======================  ===========  ========  ========  ==========  ========  =========  ====================================
 
 Area is the standard-cell area at that stage, without the ten SRAMs (0.779 mm2) and pads. The
@@ -58,3 +61,8 @@ ECO stage on that routed database, extracted after its new route; it was not str
 The 7fa36ac row is the hold ECO on the seventh pass's routed database, judged by sign-off's
 slack check: hold met in every mode and corner, DRC the router's count; capture output
 setup at slow -0.730 ns.
+The 51a9e15 and 7fa36ac rows are the eighth pass, built by ``make signoff`` from a clean
+checkout; the global-route row reads the calibrated estimate (worst core_clk path). The
+7fa36ac row is sign-off's recorded run, whose layout had 102 nets open from the hold ECO;
+the c5addc3 row is the mended ECO route on the same database, judged by sign-off's slack
+check, DRC the router's count.

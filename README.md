@@ -15,8 +15,8 @@ the two payload bank columns, the descriptor SRAMs in the lower centre and the p
 runs/congestion.png is its congestion map before detailed routing. Its whole sign-off run
 is the last row set of runs/signoff.csv. In that layout 102 nets that the hold ECO created
 were left without a wire; the ECO's route was mended afterwards (commit c5addc3) and
-checked on the same routed database (routing, parasitics, equiv, slack, LVS), as the record
-says, but has not had a whole run.
+checked on the same routed database (routing, parasitics, equiv, slack and LVS pass or
+keep only their pending items), as the record says, but has not had a whole run.
 
 The design is **not signed off**. The misses of the last sign-off run are listed in
 `signoff/pending` and in the run records. RTL freeze is declared at commit df62738 (section
@@ -46,7 +46,7 @@ the run that made it.
 | Scan shift and BIST of ten SRAMs on the final netlist | pass | pass, all eight chains and all ten SRAMs | eighth pass |
 | Register check against the RTL | pass | pass, 7 of 7 items (38 of 37,554 points on random runs); the seventh pass's whole run had failed it after an hour at a step that takes three minutes alone, and the tools now get twice the time | eighth pass, sign-off |
 | Crossings | every crossing listed | pass, 24 of 24 items | eighth pass, sign-off |
-| DRC, LVS, antennas, density | clean | DRC passes 3 of 3 items (868 markers inside the kit's pad cells, where a bond pad meets its I/O cell, not counted); LVS passes 25 of 25 items; one antenna net (u_device_b.packet_count[5], ratio 518.52 on Metal2); the sixth pass's DRC passed 3 of 3 items in a run of its own | seventh pass, sign-off |
+| DRC, LVS, antennas, density | clean | DRC passes 3 of 3 items (868 markers inside the kit's pad cells, where a bond pad meets its I/O cell, not counted); LVS passes 24 of 25 items, the 25th the 102 nets that the hold ECO left without a wire (mended in c5addc3: on the same database LVS then passes 25 of 25 items, and the routing check finds no open); one antenna net (device_wdata[11], ratio 203.51 on Metal2) | eighth pass, sign-off |
 
 ## Status
 
