@@ -262,9 +262,8 @@ R19    bench: no drive while ``dir`` is high, checked at every edge        pass
 R20    ``make scan-shift``: shift, capture and shift on the final netlist  pass
 R21    sign-off crossings on a layout of the RTL of commit df62738         no run yet
 R22    func hold at slow after the hold stages (estimate, second pass)     +0.134 ns
-       output hold at every corner (sign-off)                              no run yet
+       output hold at every corner (sign-off, eighth pass)                 pass (+0.092)
 R23    hold in capture from the ULPI inputs (sign-off, a8a0b15 flow)       fail (-3.767)
 R24    bench ``workload``                                                  fail (56.28)
-R25    output setup in capture at slow (sign-off, hold ECO trial on the    fail (-0.730)
-       seventh pass)
+R25    output setup in capture at slow (sign-off, eighth pass)             fail (-0.504)
 =====  ==================================================================  ============

@@ -15,16 +15,16 @@ database and changes no earlier stage's inputs, and ``make signoff CPUS=0-7 THRE
 OWN_CPUS=8-14`` ran the ECO, the final database, the GDS, the views, the sign-off command
 with ``--record`` and the own checks. Before the sign-off command started, the clone was
 moved to commit f36ce00, which adds one row to signoff/pending and nothing else. The stages
-found their inputs unchanged, so nothing was built twice. In the clone ../shared does not
-exist, so the run's lock check reads N/A; the lock check run from the project's own
-checkout at the same locked files passes 2 of 2 items.
+found their inputs unchanged, so nothing was built twice. The clone lay in a folder where
+the originals of the locked limits are not found, so the run's lock check reads N/A; run
+from the project's own checkout, with the same locked files, it passes 2 of 2 items.
 
 Stage times: synthesis 5 minutes, floorplan to placement 8, clock tree and balance 7, the
 six hold sessions 10, global route 7, detailed route with its antenna rounds 85 (first
 route 51), extraction and hold ECO 34, final database, GDS and views 9.
 
 The global route read the same figures as the incremental build of the same flow begun in
-the previous session from the seventh pass's placement (worst setup -0.761 ns, TNS -7.645
+earlier the same day from the seventh pass's placement (worst setup -0.761 ns, TNS -7.645
 ns on the calibrated estimate, 254 hold delay cells kept, no overflow): the stages repeat
 exactly at 8 threads.
 
@@ -77,7 +77,7 @@ net, device_wdata[11] (Metal2, cumulative ratio 203.51 against 200).
          where a bond pad meets its I/O cell, not counted)
    OPEN  bench 15/16, coverage 1/2, mutants 0/1, gatesim 20/22, power, ir, goals: the
          workload run's 57 MB/s bar (R5)
-   N/A   lock (no ../shared beside the clone; run from the project's checkout: PASS 2 of 2)
+   N/A   lock (originals not found beside the clone; from the project's checkout: PASS 2 of 2)
 
 Hold is met in every mode and corner (worst +0.062 ns, shift at fast); setup is met
 everywhere (worst +0.191 ns, func at slow) but the capture outputs of R25. The register check passed in the whole run this time (patience 6).
