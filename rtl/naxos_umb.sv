@@ -75,16 +75,22 @@ module naxos_umb
   logic [2:0]      ulpi_dir;
   logic [2:0]      ulpi_nxt;
   logic [2:0]      ulpi_stp;
+  logic [2:0]      ulpi_pad_stp;
   logic [2:0][7:0] ulpi_data_in;
   logic [2:0][7:0] ulpi_data_out;
   logic [2:0]      ulpi_data_oe;
   logic [2:0]      ulpi_pad_oe;
 
   // Scan in enters on the host A data pads and scan out leaves on the
-  // host B data pads, so test mode fixes their directions.
+  // host B data pads, so test mode fixes their directions. The
+  // downstream data pads and the three stp pads carry no scan data:
+  // test mode holds them, the data pads as inputs and stp high as in
+  // reset, so that capture times no path from the link registers to
+  // them (design review R25).
   assign ulpi_pad_oe[0] = ulpi_data_oe[0] && !test_mode_pad;
   assign ulpi_pad_oe[1] = ulpi_data_oe[1] || test_mode_pad;
-  assign ulpi_pad_oe[2] = ulpi_data_oe[2];
+  assign ulpi_pad_oe[2] = ulpi_data_oe[2] && !test_mode_pad;
+  assign ulpi_pad_stp   = ulpi_stp | {3{test_mode_pad}};
 
   // Clock, reset, SPI, GPIO and test inputs, north
 
@@ -179,7 +185,7 @@ module naxos_umb
 
   pad_out u_pad_ulpi_a_stp (
     .pad       (ulpi_a_stp),
-    .from_core (ulpi_stp[0])
+    .from_core (ulpi_pad_stp[0])
   );
 
   pad_inout u_pad_ulpi_a_data0 (
@@ -257,7 +263,7 @@ module naxos_umb
 
   pad_out u_pad_ulpi_b_stp (
     .pad       (ulpi_b_stp),
-    .from_core (ulpi_stp[1])
+    .from_core (ulpi_pad_stp[1])
   );
 
   pad_inout u_pad_ulpi_b_data0 (
@@ -335,7 +341,7 @@ module naxos_umb
 
   pad_out u_pad_ulpi_d_stp (
     .pad       (ulpi_d_stp),
-    .from_core (ulpi_stp[2])
+    .from_core (ulpi_pad_stp[2])
   );
 
   pad_inout u_pad_ulpi_d_data0 (
