@@ -210,12 +210,14 @@ and to the runs of ``make model``.
        a 9 ns output budget, with the link flop's clock arrival (3.86 ns at slow) in the
        path, while in func and mbist the same path carries the hold delay of R22 against
        the forwarded clock. A delay cell's delay at slow is about three times its delay at
-       fast, so the hold wanted at fast costs the capture setup at slow.
+       fast, so the hold wanted at fast costs the capture setup at slow. The eighth pass
+       also missed ``ulpi_b_stp`` (-0.034 ns), whose path carries the same kind of delay.
      - medium
-     - None yet. Delay alone cannot meet both; the flop's clock arrival in capture or the
-       path after the flop has to shorten. The d port's data pads carry no scan data, so an
-       output enable held by ``test_mode`` would take the path out of capture timing: an RTL
-       change, for the next pass.
+     - Delay alone cannot meet both; the flop's clock arrival in capture or the path after
+       the flop has to shorten. None of these pads carries scan data, so test mode holds
+       them (commit 41baf10): the d port's data pad enables off, and the three stp pads at
+       1, as in reset. On the eighth pass's extracted layout, with the enable held at 0,
+       static timing in capture at slow found no path to ``ulpi_d_data[0]``.
      - Output setup in capture at slow (sign-off).
 
 Coverage by the testbench and runs

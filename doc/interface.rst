@@ -101,7 +101,9 @@ Port                        Value in reset
 ==========================  ============================================================
 
 In test mode the ``ulpi_a_data`` enables are forced off and the ``ulpi_b_data`` enables
-forced on. The core_clk pad carries the test clock.
+forced on. The ``ulpi_d_data`` enables are forced off and the three ``ulpi_x_stp`` outputs
+held at 1, as in reset, since none of them carries scan data (review finding R25). The
+core_clk pad carries the test clock.
 
 SPI port
 ========

@@ -673,8 +673,9 @@ cells and 11,113 flops, 0.88 mm2. The floorplan sizes the core from the cell are
 the scan twins' area at 56% (55.4% on the row grid), which fixes the core at 1,814.40 um and the die at
 2,540.16 um. The tree and repair then take the utilization to about 65%, against the 0.85 mm2
 estimate above. An RTL change from here needs a reason from a report, a review finding or a
-failing test. The capture muxes at the 30 ULPI input registers were added after the freeze
-for R23.
+failing test. Two changes have followed the freeze: the capture muxes at the 30 ULPI input
+registers, for R23, and, for R25 (commit 41baf10), test mode holding the downstream data
+pads' enables off and the three stp pads at 1.
 
 Supply pads
 -----------

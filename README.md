@@ -52,9 +52,11 @@ the run that made it.
 
 RTL freeze is declared at commit df62738: `EP_CONTEXTS` = 16, 49,789 cells and 11,113 flops
 at synthesis (ten SRAMs, 68 pads), core 1,814.40 um and die 2,540.16 um. From here an RTL
-change needs a reason from a report, a review finding or a failing test. One change has
-followed, for R23: a capture mux ahead of each of the 30 ULPI input registers, so that
-capture hold from the pin edge is repaired off the functional round trip.
+change needs a reason from a report, a review finding or a failing test. Two changes have
+followed: for R23, a capture mux ahead of each of the 30 ULPI input registers, so that
+capture hold from the pin edge is repaired off the functional round trip; for R25 (commit
+41baf10), test mode holds the downstream data pads as inputs and the three stp pads at 1,
+so that capture times no output path that carries the forwarded clocks' hold delay.
 
 Closed: the specification, interface and review documents, the two Murphi models, the
 full RTL, the mode constraints, the crossing list, and a flow of the project's own from
