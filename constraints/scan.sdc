@@ -31,16 +31,6 @@ if {$::naxos_mode eq "capture"} {
   set_output_delay -clock core_clk -min 0.0 $data_outputs
 }
 
-# ulpi_d_dir gates the downstream data pads' output enable directly,
-# as in func, through two pads (about 8.4 ns at slow with the board
-# load). The test program strobes those data pads one tester cycle after
-# it applies dir, so the path gets two cycles: 40 ns in capture and
-# 80 ns in shift, whose group clocks have a 40 ns period.
-if {$::naxos_mode in {capture shift}} {
-  set feedthrough [expr {$::naxos_mode eq "shift" ? 80.0 : 40.0}]
-  set_max_delay $feedthrough -from [get_ports ulpi_d_dir] -to [get_ports ulpi_d_data*]
-}
-
 # ------------------------------------------------------------------
 # Shift
 # ------------------------------------------------------------------

@@ -631,10 +631,8 @@ group whose registers it meets. In capture, the data inputs count from the ``cor
 edge at the pin, while their pad registers are clocked the tree's insertion delay later
 (about 4 ns at slow). The hold delay that this needs at the ULPI inputs sits on the
 test-mode branch of each capture mux, so the functional round trip does not carry it. In
-capture and shift, ``ulpi_d_dir`` reaches the downstream data pads' output enable through
-logic, as in the functional mode, so the test program strobes those pads one tester cycle
-after it applies ``ulpi_d_dir``. The path is given two cycles, 40 ns in capture and 80 ns in
-shift, because the pads and logic take about 8.4 ns at slow with the board load.
+capture and shift the downstream data pads are inputs and the three stp pads are held at
+1 (R25), so no register or input reaches them there.
 
 Shift activity
 --------------
