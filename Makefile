@@ -52,7 +52,7 @@ $(BUILD)/func_fast.inputs: $(BUILD)/4_5_func_slow.odb flow/hold.tcl flow/hold_ce
 $(BUILD)/grt.inputs:       $(BUILD)/4_cts.odb flow/grt.tcl flow/settings.tcl flow/backend.tcl $(FUNC_SDC)
 $(BUILD)/route.inputs:     $(BUILD)/5_1_grt.odb flow/route.tcl flow/settings.tcl flow/backend.tcl
 $(BUILD)/extract.inputs:   $(BUILD)/5_2_route.odb flow/eco_extract.tcl flow/settings.tcl flow/backend.tcl
-$(BUILD)/eco.inputs:       $(BUILD)/5_2_route.odb $(BUILD)/5_3_route_fast.spef flow/eco_hold.tcl flow/hold_cells.tcl flow/eco_route.tcl flow/settings.tcl flow/backend.tcl $(SDC)
+$(BUILD)/eco.inputs:       $(BUILD)/5_2_route.odb $(BUILD)/5_3_route_fast.spef flow/eco_hold.tcl flow/hold_cells.tcl flow/eco_setup.tcl flow/eco_route.tcl flow/settings.tcl flow/backend.tcl $(SDC)
 $(BUILD)/final.inputs:     $(BUILD)/5_3_eco.odb flow/finish.tcl flow/settings.tcl flow/backend.tcl
 
 # ------------------------------------------------------------------
@@ -127,7 +127,10 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/eco.inputs
 	    $(OPENROAD) -log $(BUILD)/5_3_eco_$${mode}_$${corner}.log flow/eco_hold.tcl || exit 1; \
 	  input=$$output; nets="$$nets $(BUILD)/5_3_eco_$${mode}_$${corner}.nets"; \
 	done; \
-	INPUT=$$input NETS="$$nets" OUTPUT=$@ $(OPENROAD) -log $(BUILD)/5_3_eco_route.log flow/eco_route.tcl
+	INPUT=$$input OUTPUT=$(BUILD)/5_3_eco_setup.odb SPEF=$(BUILD)/5_3_route_slow.spef \
+	  $(OPENROAD) -log $(BUILD)/5_3_eco_setup.log flow/eco_setup.tcl || exit 1; \
+	nets="$$nets $(BUILD)/5_3_eco_setup.nets"; \
+	INPUT=$(BUILD)/5_3_eco_setup.odb NETS="$$nets" OUTPUT=$@ $(OPENROAD) -log $(BUILD)/5_3_eco_route.log flow/eco_route.tcl
 
 $(BUILD)/6_final.odb: $(BUILD)/final.inputs
 	$(OPENROAD) -log $(BUILD)/6_final.log flow/finish.tcl

@@ -68,8 +68,9 @@ fill cells, seal ring, metal fill), run by `make signoff` from a clean checkout.
 The flow's stage `make eco` repairs hold on the extracted routed layout: the layout is
 extracted as sign-off extracts it (flow/eco_extract.tcl), hold is repaired in one session
 a mode and corner with only new cells, among the routed cells held in place
-(flow/eco_hold.tcl), and the nets that changed are routed again with every other wire
-kept (flow/eco_route.tcl); new nets get route guides of their own, and the stage stops if
+(flow/eco_hold.tcl), then setup at slow in func by sizing up and buffering, with the
+resized and new cells legalized among the locked routed cells (flow/eco_setup.tcl), and the
+nets that changed are routed again with every other wire kept (flow/eco_route.tcl); new nets get route guides of their own, and the stage stops if
 any net is left without a wire. The final database is taken from it. Its trial on the
 seventh pass's routed layout is recorded in runs/2026-12-25_hold_eco.rst.
 
@@ -101,7 +102,7 @@ kit in `$PDK_ROOT`. `rumur` (Debian package) is needed for `make model` only.
 |---|---|
 | `make check` | the test command: lock, bench, coverage and mutants by `signoff`, the four-state simulation, the flow through placement, the floorplan and scan check, `signoff run --early`, and the bad-input cases of the own checks |
 | `make final` | every stage into build/flow, up to the routed final database after the hold ECO |
-| `make eco` | hold repair on the extracted routed layout and a route of the changed nets, into build/flow/5_3_eco.odb |
+| `make eco` | hold and then setup repair on the extracted routed layout and a route of the changed nets, into build/flow/5_3_eco.odb |
 | `make gds` | seal ring, stream-out and fill: build/flow/6_final.gds |
 | `make signoff` | the whole flow, then `signoff run` with `--record` and, beside it on other CPUs, the own checks (scan shift, BIST, physical report, shift IR, four-state simulation) |
 | `make model` | the Murphi models (outside CI) |
