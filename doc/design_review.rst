@@ -225,9 +225,8 @@ Coverage by the testbench and runs
 
 The planned test names above are cases inside the testbench's runs. The table below gives,
 for each finding, the run or check that holds it and its result. Bench results are at the
-RTL of commit 829aa98 and later, layout results on the routed layout of commit c5bb877
-(runs/2026-12-23_scan_to_route.rst). A finding whose run fails, or that has no run yet, is
-still open.
+RTL of commit 829aa98 and later; each layout result names its pass, whose record is in
+runs/. A finding whose run fails, or that has no run yet, is still open.
 
 =====  ==================================================================  ============
 No.    Run or check                                                        Result
@@ -243,15 +242,17 @@ R7     bench ``echo``: echo device with the watchdog                       pass
 R8     bench ``spi``: ID at the earliest frame, after soft and mid-frame   pass
        resets
 R9     bench ``mbist``: BIST requested under traffic; wrapper assertion    pass
-R10    port skew in capture (sign-off, a8a0b15 flow)                       fail (1.089)
-       capture arrival by domain (own report, second pass at global        fail
-       route): spi 0.91 ns ahead of core
+R10    port skew in capture (sign-off, eighth pass)                        pass
+       port skew in capture (sign-off, ninth pass)                         fail (0.732)
+       capture arrival by domain (own report, ninth pass): slow core       pass
+       3.490, usb 3.710, spi 3.519 ns
 R11    SRAM clock tap 1.95 ns ahead of its pin registers at slow           pass
-       hold at SRAM inputs at fast (sign-off)                              fail (-0.157)
+       hold at SRAM inputs at fast (sign-off, ninth pass)                  pass
 R12    floorplan check (orientation, halos, channels)                      pass
        global route of the floorplan                                       pass, no
                                                                            overflow
-R13    ULPI port timing after the clock tree                               fail
+R13    ULPI port setup and hold in every mode and corner (sign-off,        pass
+       ninth pass)
 R14    first synthesis and the utilization check                           pass
 R15    bench ``control``: PING, NYET, STALL                                pass
 R16    bench ``control``: CLEAR_FEATURE and SET_CONFIGURATION              pass
@@ -262,10 +263,11 @@ R19    bench: no drive while ``dir`` is high, checked at every edge        pass
        release constraint: two usb_clk periods in the SDC, not the 7 ns    open
        of the specification
 R20    ``make scan-shift``: shift, capture and shift on the final netlist  pass
-R21    sign-off crossings on a layout of the RTL of commit df62738         no run yet
+R21    sign-off crossings on the ninth pass's layout (RTL after df62738)   pass
 R22    func hold at slow after the hold stages (estimate, second pass)     +0.134 ns
-       output hold at every corner (sign-off, eighth pass)                 pass (+0.092)
-R23    hold in capture from the ULPI inputs (sign-off, a8a0b15 flow)       fail (-3.767)
+       output hold at every corner (sign-off, ninth pass)                  pass (+0.098)
+R23    hold in capture from the ULPI inputs (sign-off, ninth pass)         pass
 R24    bench ``workload``                                                  fail (56.28)
 R25    output setup in capture at slow (sign-off, eighth pass)             fail (-0.504)
+       the same, after the RTL change of 41baf10 (sign-off, ninth pass)    pass (+0.890)
 =====  ==================================================================  ============

@@ -62,7 +62,9 @@ Test
 ====
 
 In test mode (``test_mode`` high) the tester drives the test clock on the core_clk pad.
-Scan chain k enters on ``ulpi_a_data[k]`` and leaves on ``ulpi_b_data[k]``. With ``scan_en``
+Scan chain k enters on ``ulpi_a_data[k]`` and leaves on ``ulpi_b_data[k]``. The
+``ulpi_d_data`` pads are inputs and the three stp pads stay at 1, so the board's PHYs see no
+activity from them during test. With ``scan_en``
 high the first clock edge belongs to shift group 0, and each group shifts on every fourth
 edge. The memory BIST is run over SPI as the specification describes (section 8).
 

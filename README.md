@@ -9,14 +9,14 @@ SRAMs in a 68-pad ring, at 115 MHz.
 
 <img src="runs/routed.png" width="320" alt="naxos_umb after detailed route">
 
-The picture shows the sealed, filled layout of the eighth pass, built by `make signoff` from
-a clean checkout (flow of commit 7fa36ac) and recorded in runs/2026-12-25_eighth_pass.rst:
-the two payload bank columns, the descriptor SRAMs in the lower centre and the pad ring.
-runs/congestion.png is its congestion map before detailed routing. Its whole sign-off run
-is the last row set of runs/signoff.csv. In that layout 102 nets that the hold ECO created
-were left without a wire; the ECO's route was mended afterwards (commit c5addc3) and
-checked on the same routed database (routing, parasitics, equiv, slack and LVS pass or
-keep only their pending items), as the record says, but has not had a whole run.
+The picture shows the sealed, filled layout of the ninth pass, built by `make signoff` from
+a clean checkout (flow of commit b6614c4, RTL of commit 41baf10) and recorded in
+runs/2026-12-25_ninth_pass.rst: the two payload bank columns, the descriptor SRAMs in the
+lower centre and the pad ring. runs/congestion.png is its congestion map before detailed
+routing. Its whole sign-off run is the last row set of runs/signoff.csv. That run missed
+setup at one endpoint (-0.076 ns); the ECO's setup session (commit 4f89874), run on the same
+routed database, took it to +0.285 ns, as sign-off's slack check read on the result, which
+has not had a whole run.
 
 The design is **not signed off**. The misses of the last sign-off run are listed in
 `signoff/pending` and in the run records. RTL freeze is declared at commit df62738 (section
@@ -29,23 +29,23 @@ the run that made it.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at slow 1.08 V 125 C | 8.695 ns in every mode | sign-off, extracted: met in func, mbist, capture and shift at every corner, worst +0.193 ns (func at slow); output setup met but for capture at slow, -0.504 ns at 9 of 22 ULPI outputs (review finding R25) | eighth pass, 7fa36ac flow, ECO route of c5addc3 |
-| Hold at every corner | no violation | sign-off: met in every mode and corner, worst +0.061 ns (shift at fast), outputs +0.092 ns; before the hold ECO the seventh pass read -0.079 ns | eighth pass, 7fa36ac flow, ECO route of c5addc3 |
-| Cells | about 31,000 | 49,842 synthesized, 11,066 flops (EP_CONTEXTS = 16) | sixth pass, b18bed9 |
-| Core utilization | 56% | 55.3% at the floorplan, 65.6% in the final layout | eighth pass, physical report |
+| Core clock, setup at slow 1.08 V 125 C | 8.695 ns in every mode | sign-off, extracted: -0.076 ns at one endpoint in func and mbist (u_device_b.queue_count[0]_reg to a payload bank's pin_din[22] register), met elsewhere; output setup met in every mode (capture at slow +0.890 ns, R25). After the ECO's setup session on the same database: met everywhere, worst +0.285 ns (func at slow) | ninth pass, b6614c4 flow; setup session of 4f89874 |
+| Hold at every corner | no violation | sign-off: met in every mode and corner, worst +0.067 ns (shift at fast), outputs +0.098 ns; the same after the setup session | ninth pass, b6614c4 flow |
+| Cells | about 31,000 | 49,633 synthesized, 11,066 flops (EP_CONTEXTS = 16) | ninth pass, 41baf10 |
+| Core utilization | 56% | 55.3% at the floorplan, 65.2% in the final layout | ninth pass, physical report |
 | Die | square, small | 2,540.16 um (core 1,814.40 um) | sixth pass |
-| Clock skew within a domain | within 0.3 ns of the mean (own target) | at slow, core_clk 0.564 ns and usb_clk 0.569 ns from the mean, spi_sclk 0.190 ns; sign-off's clock items (typical slew within 150 ps, port skew) pass, 35 of 35 | eighth pass, physical report and sign-off |
-| Capture arrival by domain (R10) | within 0.3 ns of core | slow: core 3.533, usb 3.650, spi 3.575 ns; typical and fast also within 0.3 ns | eighth pass, physical report |
+| Clock skew within a domain | within 0.3 ns of the mean (own target) | at slow, core_clk 0.607 ns and usb_clk 0.603 ns from the mean, spi_sclk 0.214 ns; sign-off's clock items 32 of 35: port skew at slow misses for usb_clk in func and mbist (0.519 ns, at most 0.5) and for core_clk in capture (0.732 ns, at most 0.6), the eighth pass passed 35 of 35 | ninth pass, physical report and sign-off |
+| Capture arrival by domain (R10) | within 0.3 ns of core | slow: core 3.490, usb 3.710, spi 3.519 ns; typical and fast also within 0.3 ns | ninth pass, physical report |
 | Merger loop | at most 8 core cycles | 7 in the merger model; the workload gives no uncontended loop, the errors run checks 4 to 8 | bench, 52a2aaf |
 | Payload word wait | at most 7 core cycles | not printed: the workload run stops at its throughput check | bench, 52a2aaf |
 | Throughput a port (R5) | 57 MB/s | 56.28 MB/s host A in the window; 53.87 MB/s is the USB 2.0 bound of the downstream port with this mix | bench, df62738 |
 | Static IR drop, func | 2% at 1.25 times the load | not measured by sign-off (its workload run fails on the 57 MB/s bar); 0.78% VDD at 1.25 times a default activity, estimate | first pass, c5bb877 |
-| Static IR drop, shift | 2% at 1.25 times the load | 0.502% VDD, 0.421% VSS from the chain-shift activity | eighth pass, shift IR |
-| Shift groups | a quarter of the scan flops each, within 10% | 24.8, 25.8, 26.4, 23.0% of 11,064 | eighth pass, physical report |
-| Hold buffers | under 8% of standard-cell area | 3.70% (3,136 buffers) in the final layout | eighth pass, physical report |
-| Scan shift and BIST of ten SRAMs on the final netlist | pass | pass, all eight chains and all ten SRAMs | eighth pass |
-| Register check against the RTL | pass | pass, 7 of 7 items (38 of 37,554 points on random runs); the seventh pass's whole run had failed it after an hour at a step that takes three minutes alone, and the tools now get twice the time | eighth pass, sign-off |
-| Crossings | every crossing listed | pass, 24 of 24 items | eighth pass, sign-off |
+| Static IR drop, shift | 2% at 1.25 times the load | 0.495% VDD, 0.417% VSS from the chain-shift activity | ninth pass, shift IR |
+| Shift groups | a quarter of the scan flops each, within 10% | 24.8, 25.8, 26.4, 23.0% of 11,064 | ninth pass, physical report |
+| Hold buffers | under 8% of standard-cell area | 3.31% (2,778 buffers) in the final layout | ninth pass, physical report |
+| Scan shift and BIST of ten SRAMs on the final netlist | pass | pass, all eight chains and all ten SRAMs | ninth pass |
+| Register check against the RTL | pass | pass, 7 of 7 items (1,715 s) | ninth pass, sign-off |
+| Crossings | every crossing listed | pass, 24 of 24 items | ninth pass, sign-off |
 | DRC, LVS, antennas, density | clean | DRC passes 3 of 3 items (868 markers inside the kit's pad cells, where a bond pad meets its I/O cell, not counted); LVS passes 24 of 25 items, the 25th the 102 nets that the hold ECO left without a wire (mended in c5addc3: on the same database LVS then passes 25 of 25 items, and the routing check finds no open); one antenna net (device_wdata[11], ratio 203.51 on Metal2) | eighth pass, sign-off |
 
 ## Status
@@ -74,11 +74,16 @@ nets that changed are routed again with every other wire kept (flow/eco_route.tc
 any net is left without a wire. The final database is taken from it. Its trial on the
 seventh pass's routed layout is recorded in runs/2026-12-25_hold_eco.rst.
 
-Capture output setup at slow misses at the ULPI d data pads (R25): their output enable
-carries the hold delay that the forwarded ulpi_d_clk needs in func, and in capture the
-same path is timed from the core_clk pin with the link flop's 3.86 ns clock arrival. A
-delay cell costs about three times as much at slow as it gives at fast, so no delay meets
-both; the proposed RTL change for the next pass is in doc/design_review.rst.
+Capture output setup at slow had missed at the ULPI d data pads and ulpi_b_stp in the eighth
+pass (R25): their paths carry the hold delay that the forwarded clocks need in func, and
+capture times them from the core_clk pin. Since commit 41baf10 test mode holds those pads
+(the d data pads as inputs, the stp pads at 1); in the ninth pass capture output setup at
+slow is met by +0.890 ns.
+
+The ninth pass's clock tree put one leaf branch of the usb tree late: the u_link_d port
+registers arrive 0.52 ns after the mean of the usb_clk port registers at slow, over
+sign-off's port-skew bar (0.5 ns in func and mbist, 0.6 ns in capture, where they read 0.73
+ns). The eighth pass's tree met it. It is listed in `signoff/pending`.
 
 Open: every item of `signoff/pending`. The workload run fails R5's 57 MB/s a port, which
 USB 2.0 framing does not allow (a microframe carries at most about 53.9 MB/s of payload
@@ -88,7 +93,7 @@ neither power nor IR, because its activity comes from that run. The bar needs a 
 
 One sign-off item cannot serve this design as the command stands: its routing check counts
 the 50 signal ports' bond pad openings on TopMetal2 as signal wires above Metal5 (seen
-again with signoff 1.6d on the seventh and eighth passes). It is listed in `signoff/pending` with a reason starting with
+again with signoff 1.6d on the seventh, eighth and ninth passes). It is listed in `signoff/pending` with a reason starting with
 'tool:', and the floorplan check's routing-layer item (no routed signal wire above Metal5)
 stands in for it.
 
