@@ -28,7 +28,7 @@ Date        Commit    Stage reached           WNS (ns)     TNS (ns)  Hold      O
 2026-12-24  b5f8c47   global route, stopped   -0.798       \-        +0.016    114         \-        \-         2026-12-24_fifth_pass.rst
 2026-12-24  68af354   placement, tree, hold   +0.047       \-        +0.008    \-          \-        \-         2026-12-24_fifth_pass.rst
 2026-12-24  68af354   global route            -0.716       -11.13    -0.109    0           \-        \-         2026-12-24_fifth_pass.rst
-2026-12-24  68af354   detailed route, GDS     -2.793       \-        -0.854    0           0          1.362      2026-12-24_fifth_pass.rst
+2026-12-24  68af354   detailed route, GDS     -2.793       \-        -0.854    0           0         1.362      2026-12-24_fifth_pass.rst
 2026-12-24  3554890   tree, hold stages       +0.079       \-        +0.007    \-          \-        \-         2026-12-25_seventh_pass.rst
 2026-12-24  3554890   global route            -0.134       -6.439    +0.049    0           \-        \-         2026-12-25_seventh_pass.rst
 2026-12-25  3554890   detailed route, GDS     met          \-        -0.441    0           0         1.377      2026-12-25_seventh_pass.rst
@@ -37,6 +37,9 @@ Date        Commit    Stage reached           WNS (ns)     TNS (ns)  Hold      O
 2026-12-25  51a9e15   global route, clean     -0.761       -7.645    +0.049    0           \-        \-         2026-12-25_eighth_pass.rst
 2026-12-25  7fa36ac   route, ECO, GDS         +0.191       \-        +0.062    0           3 of 3    1.382      2026-12-25_eighth_pass.rst
 2026-12-25  c5addc3   ECO route mended        +0.193       \-        +0.061    \-          0         1.382      2026-12-25_eighth_pass.rst
+2026-12-25  41baf10   global route, clean     -0.386       -3.0      +0.050    0           \-        \-         2026-12-25_ninth_pass.rst
+2026-12-25  b6614c4   route, ECO, GDS         -0.076       \-        +0.067    0           3 of 3    1.368      2026-12-25_ninth_pass.rst
+2026-12-25  4f89874   ECO setup session       +0.285       \-        +0.067    \-          0         1.368      2026-12-25_ninth_pass.rst
 ==========  ========  ======================  ===========  ========  ========  ==========  ========  =========  ====================================
 
 Area is the standard-cell area at that stage, without the ten SRAMs (0.779 mm2) and pads. The
@@ -66,3 +69,8 @@ checkout; the global-route row reads the calibrated estimate (worst core_clk pat
 7fa36ac row is sign-off's recorded run, whose layout had 102 nets open from the hold ECO;
 the c5addc3 row is the mended ECO route on the same database, judged by sign-off's slack
 check, DRC the router's count.
+
+The 41baf10 and b6614c4 rows are the ninth pass, built by ``make signoff`` from a clean
+checkout (the clone moved from 41baf10 to b6614c4 during the detailed route); the b6614c4 row
+is sign-off's recorded run, and the 4f89874 row the ECO's setup session on the same routed
+database, judged by sign-off's slack check, DRC the router's count.

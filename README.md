@@ -31,7 +31,7 @@ the run that made it.
 |---|---|---|---|
 | Core clock, setup at slow 1.08 V 125 C | 8.695 ns in every mode | sign-off, extracted: -0.076 ns at one endpoint in func and mbist (u_device_b.queue_count[0]_reg to a payload bank's pin_din[22] register), met elsewhere; output setup met in every mode (capture at slow +0.890 ns, R25). After the ECO's setup session on the same database: met everywhere, worst +0.285 ns (func at slow) | ninth pass, b6614c4 flow; setup session of 4f89874 |
 | Hold at every corner | no violation | sign-off: met in every mode and corner, worst +0.067 ns (shift at fast), outputs +0.098 ns; the same after the setup session | ninth pass, b6614c4 flow |
-| Cells | about 31,000 | 49,633 synthesized, 11,066 flops (EP_CONTEXTS = 16) | ninth pass, 41baf10 |
+| Cells | about 31,000 | 49,633 synthesized by the own unit count (sign-off counts 49,683), 11,066 flops (EP_CONTEXTS = 16) | ninth pass, 41baf10 |
 | Core utilization | 56% | 55.3% at the floorplan, 65.2% in the final layout | ninth pass, physical report |
 | Die | square, small | 2,540.16 um (core 1,814.40 um) | sixth pass |
 | Clock skew within a domain | within 0.3 ns of the mean (own target) | at slow, core_clk 0.607 ns and usb_clk 0.603 ns from the mean, spi_sclk 0.214 ns; sign-off's clock items 32 of 35: port skew at slow misses for usb_clk in func and mbist (0.519 ns, at most 0.5) and for core_clk in capture (0.732 ns, at most 0.6), the eighth pass passed 35 of 35 | ninth pass, physical report and sign-off |
@@ -46,7 +46,7 @@ the run that made it.
 | Scan shift and BIST of ten SRAMs on the final netlist | pass | pass, all eight chains and all ten SRAMs | ninth pass |
 | Register check against the RTL | pass | pass, 7 of 7 items (1,715 s) | ninth pass, sign-off |
 | Crossings | every crossing listed | pass, 24 of 24 items | ninth pass, sign-off |
-| DRC, LVS, antennas, density | clean | DRC passes 3 of 3 items (868 markers inside the kit's pad cells, where a bond pad meets its I/O cell, not counted); LVS passes 24 of 25 items, the 25th the 102 nets that the hold ECO left without a wire (mended in c5addc3: on the same database LVS then passes 25 of 25 items, and the routing check finds no open); one antenna net (device_wdata[11], ratio 203.51 on Metal2) | eighth pass, sign-off |
+| DRC, LVS, antennas, density | clean | DRC passes 3 of 3 items (6,465 s; 868 markers inside the kit's pad cells, where a bond pad meets its I/O cell, not counted); LVS passes 25 of 25 items; no antenna net | ninth pass, sign-off |
 
 ## Status
 
@@ -62,16 +62,17 @@ Closed: the specification, interface and review documents, the two Murphi models
 full RTL, the mode constraints, the crossing list, and a flow of the project's own from
 synthesis to a sealed, filled GDS (synthesis with clock gates, scan, floorplan, grid,
 placement, clock tree with balancing of early registers, hold repair per mode and per
-corner, global and detailed route with antenna rounds, hold ECO on the extracted layout,
-fill cells, seal ring, metal fill), run by `make signoff` from a clean checkout. Ten of the eleven bench runs pass, and the four-state simulation passes.
+corner, global and detailed route with antenna rounds, hold and setup ECO on the extracted
+layout, fill cells, seal ring, metal fill), run by `make signoff` from a clean checkout. Ten
+of the eleven bench runs pass, and the four-state simulation passes.
 
 The flow's stage `make eco` repairs hold on the extracted routed layout: the layout is
 extracted as sign-off extracts it (flow/eco_extract.tcl), hold is repaired in one session
 a mode and corner with only new cells, among the routed cells held in place
 (flow/eco_hold.tcl), then setup at slow in func by sizing up and buffering, with the
 resized and new cells legalized among the locked routed cells (flow/eco_setup.tcl), and the
-nets that changed are routed again with every other wire kept (flow/eco_route.tcl); new nets get route guides of their own, and the stage stops if
-any net is left without a wire. The final database is taken from it. Its trial on the
+nets that changed are routed again with every other wire kept (flow/eco_route.tcl); new
+nets get route guides of their own, and the stage stops if any net is left without a wire. The final database is taken from it. Its trial on the
 seventh pass's routed layout is recorded in runs/2026-12-25_hold_eco.rst.
 
 Capture output setup at slow had missed at the ULPI d data pads and ulpi_b_stp in the eighth
@@ -93,8 +94,8 @@ neither power nor IR, because its activity comes from that run. The bar needs a 
 
 One sign-off item cannot serve this design as the command stands: its routing check counts
 the 50 signal ports' bond pad openings on TopMetal2 as signal wires above Metal5 (seen
-again with signoff 1.6d on the seventh, eighth and ninth passes). It is listed in `signoff/pending` with a reason starting with
-'tool:', and the floorplan check's routing-layer item (no routed signal wire above Metal5)
+again with signoff 1.6d on the seventh, eighth and ninth passes). It is listed in
+`signoff/pending` with a reason starting with 'tool:', and the floorplan check's routing-layer item (no routed signal wire above Metal5)
 stands in for it.
 
 ## Use
@@ -106,7 +107,7 @@ kit in `$PDK_ROOT`. `rumur` (Debian package) is needed for `make model` only.
 | Command | What it does |
 |---|---|
 | `make check` | the test command: lock, bench, coverage and mutants by `signoff`, the four-state simulation, the flow through placement, the floorplan and scan check, `signoff run --early`, and the bad-input cases of the own checks |
-| `make final` | every stage into build/flow, up to the routed final database after the hold ECO |
+| `make final` | every stage into build/flow, up to the routed final database after the ECO |
 | `make eco` | hold and then setup repair on the extracted routed layout and a route of the changed nets, into build/flow/5_3_eco.odb |
 | `make gds` | seal ring, stream-out and fill: build/flow/6_final.gds |
 | `make signoff` | the whole flow, then `signoff run` with `--record` and, beside it on other CPUs, the own checks (scan shift, BIST, physical report, shift IR, four-state simulation) |
