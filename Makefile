@@ -42,7 +42,7 @@ $(BUILD)/pdn.inputs:       $(BUILD)/2_1_floorplan.odb flow/pdn.tcl flow/settings
 $(BUILD)/global.inputs:    $(BUILD)/2_2_pdn.odb flow/place.tcl flow/settings.tcl flow/backend.tcl $(FUNC_SDC)
 $(BUILD)/scan.inputs:      $(BUILD)/3_1_global.odb flow/scan.tcl flow/settings.tcl flow/backend.tcl
 $(BUILD)/place.inputs:     $(BUILD)/3_2_scan.odb flow/repair.tcl flow/settings.tcl flow/backend.tcl $(FUNC_SDC)
-$(BUILD)/cts.inputs:       $(BUILD)/3_place.odb flow/cts.tcl flow/settings.tcl flow/backend.tcl $(FUNC_SDC)
+$(BUILD)/cts.inputs:       $(BUILD)/3_place.odb flow/cts.tcl flow/port_balance.tcl flow/settings.tcl flow/backend.tcl $(FUNC_SDC)
 $(BUILD)/balance.inputs:   $(BUILD)/4_1_cts.odb flow/balance.tcl flow/settings.tcl flow/backend.tcl constraints/capture.sdc $(SHARED_SDC)
 $(BUILD)/shift.inputs:     $(BUILD)/4_1_balance.odb flow/hold.tcl flow/hold_cells.tcl flow/settings.tcl flow/backend.tcl constraints/shift.sdc $(SHARED_SDC)
 $(BUILD)/capture.inputs:   $(BUILD)/4_2_shift.odb flow/hold.tcl flow/hold_cells.tcl flow/settings.tcl flow/backend.tcl constraints/capture.sdc $(SHARED_SDC)

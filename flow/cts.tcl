@@ -294,6 +294,8 @@ foreach clock {core_clk usb_clk} {
 }
 close $balance_report
 
+source flow/port_balance.tcl
+
 # ------------------------------------------------------------------
 # Leaves across the SRAMs
 # ------------------------------------------------------------------
