@@ -52,9 +52,7 @@ proc port_registers {} {
 }
 
 # Rising arrival of a clock at a pin at the slow corner, in ns
-proc clock_arrival {pin_name clock} {
-  set pin [get_pins -quiet $pin_name]
-  if {![llength $pin]} { return "" }
+proc clock_arrival {pin clock} {
   set vertex [lindex [$pin vertices] 0]
   set paths [$vertex path_iterator rise max]
   set time ""
@@ -70,17 +68,18 @@ proc clock_arrival {pin_name clock} {
 
 # Port registers of a clock: a dict of clock iterm to arrival
 proc port_arrivals {names clock} {
-  global block
   sta::worst_slack_cmd max
-  set found {}
+  set wanted {}
   foreach name $names {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
-    set iterm [$inst findITerm CLK]
-    if {$iterm eq "NULL"} continue
-    set time [clock_arrival $name/CLK $clock]
+    dict set wanted $name 1
+  }
+  set found {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {![dict exists $wanted [$inst getName]] || [[$inst getMaster] isBlock]} continue
+    set time [clock_arrival $pin $clock]
     if {$time ne ""} {
-      dict set found $iterm $time
+      dict set found [$inst findITerm [get_property $pin lib_pin_name]] $time
     }
   }
   return $found
@@ -100,7 +99,8 @@ proc early_source {net clock by} {
     if {$input eq "NULL"} { return "" }
     set upper [$input getFirstOutput]
     if {$upper eq "NULL"} { return "" }
-    set time [clock_arrival [[$upper getInst] getName]/[[$upper getMTerm] getName] $clock]
+    set pin  [get_pins -quiet [string map {[ \\[ ] \\]} [[$upper getInst] getName]]/[[$upper getMTerm] getName]]
+    set time [expr {[llength $pin] ? [clock_arrival $pin $clock] : ""}]
     set loads [llength [lsearch -all -inline -not [lmap i [$input getITerms] {$i isOutputSignal}] 1]]
     if {$time ne "" && $time <= $by && $loads < $cluster_size} {
       return [list $input $time]
