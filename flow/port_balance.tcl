@@ -40,13 +40,13 @@ proc port_registers {} {
                  -group_path_count 100000 -endpoint_path_count 1] {
     set pin [$end pin]
     if {[$pin is_top_level_port] || [$end check_role] ne "setup"} continue
-    dict set found [get_full_name [get_cells -of_objects $pin]] 1
+    dict set found [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
   }
   foreach end [find_timing_paths -to [all_outputs] -path_delay max \
                  -group_path_count 100000 -endpoint_path_count 1] {
     set pin [lindex [[$end path] pins] 0]
     if {[$pin is_top_level_port]} continue
-    dict set found [get_full_name [get_cells -of_objects $pin]] 1
+    dict set found [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
   }
   return [dict keys $found]
 }
