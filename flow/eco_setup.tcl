@@ -9,7 +9,9 @@
 # repair_timing -setup works on the paths that miss at slow with their
 # extracted parasitics. It may size cells up and insert buffers; it
 # removes no buffer, swaps no pin and clones no gate. The ULPI input
-# cone and every hold delay cell are kept as they are. Resized cells
+# cone and every hold delay cell are kept as they are. Then each SRAM
+# output whose extracted load is near its capacitance limit gets a
+# buffer beside its pin. Resized cells
 # and new cells are legalized among the other routed cells, which stay
 # locked. Every net on a resized or moved cell, and every net whose
 # pins changed, is listed for the ECO route.
@@ -77,6 +79,80 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
 
 repair_timing -setup -setup_margin $setup_margin -max_utilization 90 \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_size_down
+
+# ------------------------------------------------------------------
+# SRAM outputs over their capacitance limit
+# ------------------------------------------------------------------
+# Among the macros' pins, Liberty limits only the SRAMs' outputs (64 fF
+# at slow). In the ninth pass three outputs of u_queue_a's descriptor
+# SRAM drove 66 to 75 fF of routed wire, each to a repeater that the
+# placement repair had put about 250 um from the SRAM. Each SRAM output
+# whose extracted load is over 90% of its limit gets a buf_4 beside its
+# pin, which takes over the routed net and its loads.
+
+proc output_limits {lib} {
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  set limits {}
+  foreach {all bus limit} [regexp -all -inline \
+      {bus\s*\((\w+)\)\s*\{[^\}]*?direction\s*:\s*output\s*;[^\}]*?max_capacitance\s*:\s*([0-9.]+)} $text] {
+    dict set limits $bus $limit
+  }
+  return $limits
+}
+
+set limit_share 0.9
+set limits {}
+foreach lib [corner_libs slow] {
+  foreach macro $macros {
+    if {[string match */${macro}_* $lib]} {
+      dict set limits $macro [output_limits $lib]
+    }
+  }
+}
+set output_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+set output_buffers 0
+set cap_report [open $reports/${tag}_sram_outputs.txt w]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $limits $master]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    regexp {^(\w+)} [[$iterm getMTerm] getName] -> bus
+    if {![dict exists $limits $master $bus]} continue
+    set limit [dict get $limits $master $bus]
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set net [get_nets -of_objects $pin]
+    with_output_to_variable text [list report_net -digits 5 [get_full_name $net]]
+    if {![regexp {Total capacitance:\s*([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
+      error "no capacitance for [get_full_name $net]"
+    }
+    set load [expr {$high ne "" ? $high : $low}]
+    if {$load <= $limit_share * $limit} continue
+    set old [$iterm getNet]
+    set new [odb::dbNet_create $block sram_output_net_$output_buffers]
+    set buffer [odb::dbInst_create $block $output_buffer sram_output_buffer_$output_buffers]
+    foreach load_iterm [$old getITerms] {
+      if {$load_iterm eq $iterm} continue
+      $load_iterm disconnect
+      $load_iterm connect $new
+    }
+    [$buffer findITerm A] connect $old
+    [$buffer findITerm X] connect $new
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {[[$inst getBBox] yMin] - 5 * [$block getDbUnitsPerMicron]}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr output_buffers
+    puts $cap_report [format "%s/%s: %.1f fF against %.1f fF, buf_4 %s" [$inst getName] \
+      [[$iterm getMTerm] getName] [expr {1e3 * $load}] [expr {1e3 * $limit}] [$buffer getName]]
+  }
+}
+puts $cap_report "$output_buffers SRAM outputs buffered"
+close $cap_report
+global_connect
 
 # Resized and new cells are legalized, every other cell stays locked
 set locked {}
