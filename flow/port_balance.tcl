@@ -27,7 +27,10 @@ set port_lead        0.15
 set port_stage_delay 0.12
 set port_report [open $reports/cts_ports.txt w]
 
-# Instances of the port registers, with the clock ports left out
+# Instances of the port registers, with the clock ports left out. Every
+# path to an output counts, not only the worst: a ULPI data output is
+# driven from nxt_q, data_taken_q and data_hold_q through a mux. A path
+# through an asynchronous set or reset pin is not a port path.
 proc port_registers {} {
   set inputs {}
   foreach port [all_inputs] {
@@ -42,10 +45,26 @@ proc port_registers {} {
     if {[$pin is_top_level_port] || [$end check_role] ne "setup"} continue
     dict set found [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
   }
-  foreach end [find_timing_paths -to [all_outputs] -path_delay max \
-                 -group_path_count 100000 -endpoint_path_count 1] {
-    set pin [lindex [[$end path] pins] 0]
-    if {[$pin is_top_level_port]} continue
+  foreach end [find_timing_paths -to [all_outputs] -path_delay max -unique_paths_to_endpoint \
+                 -group_path_count 100000 -endpoint_path_count 100] {
+    # The path's pins run from its end back through the launching
+    # register to the clock's source: the first clock pin is the
+    # register's.
+    set start ""
+    set asynchronous 0
+    foreach pin [[$end path] pins] {
+      if {[$pin is_top_level_port]} continue
+      set name [get_property $pin lib_pin_name]
+      if {$name in {RESET_B SET_B}} {
+        set asynchronous 1
+      }
+      if {$name eq "CLK"} {
+        set start $pin
+        break
+      }
+    }
+    if {$asynchronous || $start eq ""} continue
+    set pin $start
     dict set found [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
   }
   return [dict keys $found]
