@@ -88,8 +88,65 @@ set dbu   [$block getDbUnitsPerMicron]
 # Activity
 # ------------------------------------------------------------------
 
+# OpenSTA's VCD reader takes a token that starts with '#' as a time,
+# also where it is the identifier of a vector or real after its value
+# ("r10 #A#"), and stops on it (stoll). The simulator hands out such
+# identifiers as the design's signal count moves; the tenth pass's scan
+# shift VCD gave one to a testbench real. Such identifiers are renamed
+# in a copy, which is then read.
+proc vcd_without_hash_codes {file copy} {
+  set channel [open $file r]
+  set codes {}
+  while {[gets $channel line] >= 0} {
+    set words [regexp -all -inline {\S+} $line]
+    if {[lindex $words 0] eq {$var}} {
+      dict set codes [lindex $words 3] 1
+    } elseif {[lindex $words 0] eq {$enddefinitions}} {
+      break
+    }
+  }
+  close $channel
+  set renamed {}
+  set next 0
+  foreach code [dict keys $codes] {
+    if {[string index $code 0] ne "#"} continue
+    while {[dict exists $codes "~$next"]} { incr next }
+    dict set renamed $code "~$next"
+    incr next
+  }
+  if {![dict size $renamed]} {
+    return $file
+  }
+  set input  [open $file r]
+  set output [open $copy w]
+  set header 1
+  while {[gets $input line] >= 0} {
+    if {$header} {
+      set words [regexp -all -inline {\S+} $line]
+      if {[lindex $words 0] eq {$var} && [dict exists $renamed [lindex $words 3]]} {
+        set line [join [lreplace $words 3 3 [dict get $renamed [lindex $words 3]]] " "]
+      } elseif {[lindex $words 0] eq {$enddefinitions}} {
+        set header 0
+      }
+    } elseif {[regexp {^([bBrR]\S*) (\S+)$} $line -> value code]} {
+      if {[dict exists $renamed $code]} {
+        set line "$value [dict get $renamed $code]"
+      }
+    } elseif {[regexp {^([01xXzZ])(\S+)$} $line -> value code]} {
+      if {[dict exists $renamed $code]} {
+        set line "$value[dict get $renamed $code]"
+      }
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+  puts "activity: [dict size $renamed] VCD identifiers starting with '#' renamed in $copy"
+  return $copy
+}
+
 if {$vcd ne ""} {
-  read_vcd -scope $scope $vcd
+  read_vcd -scope $scope [vcd_without_hash_codes $vcd $output/activity.vcd]
   set activity "$vcd, scope $scope"
 } else {
   set activity "OpenSTA default, 0.1 transitions a clock period at the inputs, propagated"
