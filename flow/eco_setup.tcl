@@ -154,6 +154,88 @@ puts $cap_report "$output_buffers SRAM outputs buffered"
 close $cap_report
 global_connect
 
+# ------------------------------------------------------------------
+# Drivers over their slew or capacitance limit
+# ------------------------------------------------------------------
+# The tenth pass's sign-off found, besides the pads, one buf_1 driving
+# 301.4 fF against its 300 fF and a descriptor SRAM input at 0.627 ns of
+# slew against 0.595 ns, both at slow on the extracted layout. Each
+# driver of a pin over its Liberty slew or capacitance limit here is
+# sized up one step in its family. Pads are left as they are (the
+# board's load on their outside pins is over the pads' own limits, and
+# sign-off holds it to their tables' range instead), and so are the
+# dont_touch cells; repair_design is not used, because the timer counts
+# antenna diodes as fanout.
+
+proc limit_violators {} {
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators -digits 4}
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+      dict set pins $pin 1
+    }
+  }
+  return [dict keys $pins]
+}
+
+proc larger_master {master} {
+  global dont_use
+  if {![regexp {^(sg13g2_\w+?)_(\d+)$} [$master getName] -> family size]} {
+    return ""
+  }
+  set best ""
+  set best_size 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      if {![regexp "^${family}_(\\d+)\$" [$candidate getName] -> other]} continue
+      if {$other <= $size || ($best ne "" && $other >= $best_size)} continue
+      set banned 0
+      foreach pattern $dont_use {
+        if {[string match $pattern [$candidate getName]]} { set banned 1 }
+      }
+      if {$banned} continue
+      set best $candidate
+      set best_size $other
+    }
+  }
+  return $best
+}
+
+set sized_report [open $reports/${tag}_limits.txt w]
+set sized 0
+foreach name [limit_violators] {
+  if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} continue
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    puts $sized_report "$name: not a cell pin, left"
+    continue
+  }
+  set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  set driver [expr {[$iterm isOutputSignal] ? $iterm : [[$iterm getNet] getFirstOutput]}]
+  if {$driver eq "NULL"} continue
+  set cell [$driver getInst]
+  set master [$cell getMaster]
+  if {[$master isPad] || [string match sg13g2_IOPad* [$master getName]]} {
+    puts $sized_report "$name: pad, left"
+    continue
+  }
+  if {[$cell isDoNotTouch]} {
+    puts $sized_report "$name: driver [$cell getName] dont_touch, left"
+    continue
+  }
+  set larger [larger_master $master]
+  if {$larger eq ""} {
+    puts $sized_report "$name: driver [$cell getName] [$master getName] has no larger size, left"
+    continue
+  }
+  $cell swapMaster $larger
+  incr sized
+  puts $sized_report "$name: driver [$cell getName] [$master getName] to [$larger getName]"
+}
+puts $sized_report "$sized drivers sized up"
+close $sized_report
+
 # Resized and new cells are legalized, every other cell stays locked
 set locked {}
 foreach inst [$block getInsts] {
