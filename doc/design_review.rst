@@ -244,15 +244,16 @@ R8     bench ``spi``: ID at the earliest frame, after soft and mid-frame   pass
 R9     bench ``mbist``: BIST requested under traffic; wrapper assertion    pass
 R10    port skew in capture (sign-off, eighth pass)                        pass
        port skew in capture (sign-off, ninth pass)                         fail (0.732)
-       capture arrival by domain (own report, ninth pass): slow core       pass
-       3.490, usb 3.710, spi 3.519 ns
+       port skew in capture (sign-off, tenth pass)                         fail (0.681)
+       capture arrival by domain (own report, tenth pass): slow core       pass
+       3.492, usb 3.752, spi 3.519 ns
 R11    SRAM clock tap 1.95 ns ahead of its pin registers at slow           pass
-       hold at SRAM inputs at fast (sign-off, ninth pass)                  pass
+       hold at SRAM inputs at fast (sign-off, tenth pass)                  pass
 R12    floorplan check (orientation, halos, channels)                      pass
        global route of the floorplan                                       pass, no
                                                                            overflow
 R13    ULPI port setup and hold in every mode and corner (sign-off,        pass
-       ninth pass)
+       tenth pass)
 R14    first synthesis and the utilization check                           pass
 R15    bench ``control``: PING, NYET, STALL                                pass
 R16    bench ``control``: CLEAR_FEATURE and SET_CONFIGURATION              pass
@@ -263,11 +264,12 @@ R19    bench: no drive while ``dir`` is high, checked at every edge        pass
        release constraint: two usb_clk periods in the SDC, not the 7 ns    open
        of the specification
 R20    ``make scan-shift``: shift, capture and shift on the final netlist  pass
-R21    sign-off crossings on the ninth pass's layout (RTL after df62738)   pass
+R21    sign-off crossings on the tenth pass's layout (RTL after df62738)   pass
 R22    func hold at slow after the hold stages (estimate, second pass)     +0.134 ns
-       output hold at every corner (sign-off, ninth pass)                  pass (+0.098)
-R23    hold in capture from the ULPI inputs (sign-off, ninth pass)         pass
+       output hold at every corner (sign-off, tenth pass)                  pass (+0.074)
+R23    hold in capture from the ULPI inputs (sign-off, tenth pass)         pass
 R24    bench ``workload``                                                  fail (56.28)
 R25    output setup in capture at slow (sign-off, eighth pass)             fail (-0.504)
        the same, after the RTL change of 41baf10 (sign-off, ninth pass)    pass (+0.890)
+       the same (sign-off, tenth pass)                                     pass (+0.887)
 =====  ==================================================================  ============

@@ -40,6 +40,8 @@ Date        Commit    Stage reached           WNS (ns)     TNS (ns)  Hold      O
 2026-12-25  41baf10   global route, clean     -0.386       -3.0      +0.050    0           \-        \-         2026-12-25_ninth_pass.rst
 2026-12-25  b6614c4   route, ECO, GDS         -0.076       \-        +0.067    0           3 of 3    1.368      2026-12-25_ninth_pass.rst
 2026-12-25  4f89874   ECO setup session       +0.285       \-        +0.067    \-          0         1.368      2026-12-25_ninth_pass.rst
+2026-12-25  1f04b13   global route, clean     -0.632       -5.6      +0.022    0           \-        \-         2026-12-25_tenth_pass.rst
+2026-12-25  1f04b13   route, ECO, GDS         +0.352       \-        +0.055    0           3 of 3    1.369      2026-12-25_tenth_pass.rst
 ==========  ========  ======================  ===========  ========  ========  ==========  ========  =========  ====================================
 
 Area is the standard-cell area at that stage, without the ten SRAMs (0.779 mm2) and pads. The
@@ -74,3 +76,9 @@ The 41baf10 and b6614c4 rows are the ninth pass, built by ``make signoff`` from 
 checkout (the clone moved from 41baf10 to b6614c4 during the detailed route); the b6614c4 row
 is sign-off's recorded run, and the 4f89874 row the ECO's setup session on the same routed
 database, judged by sign-off's slack check, DRC the router's count.
+
+The 1f04b13 rows are the tenth pass, built by ``make signoff`` from a clean checkout
+(synthesis to placement at 0c1ae7e, whose inputs to those stages are the same). The
+global-route row reads the calibrated estimate with two corners loaded, whose worst path
+is a ULPI output enable (the forwarded clocks' latency is wrong there); the second row is
+sign-off's recorded run: setup and hold met in every mode and corner.
