@@ -30,11 +30,11 @@ This pass carries three flow changes and no RTL or constraint change:
 A fresh clone of commit 0c1ae7e with an empty build folder ran ``make place`` from 16:06.
 Synthesis to placement have the same inputs at 1f04b13, so a ``make`` at that commit would
 not run them again. The clone then moved to 1f04b13 and ran ``make cts`` and ``make signoff
-CPUS=0-11 THREADS=12 OWN_CPUS=12-14``. Two earlier tries of the clock tree stage in that
-clone were stopped at the port report, because the port-register search had missed
-registers (the timer's escaped names of bus registers, then the order of a path's pins);
-their fixes are commits 75225d7 and 1f04b13, and the stage ran again from the placed
-database. The synthesis and placement steps ran on eight CPUs with twelve threads, since
+CPUS=0-11 THREADS=12 OWN_CPUS=12-14``. Earlier tries of the clock tree stage in that clone, at cc66c2f, 444e084 and 75225d7, were
+stopped or replaced, because the port-register search had missed registers (first the bus
+registers, whose names the timer escapes, then every output's register, from the order of
+a path's pins); the fixes are commits 75225d7 and 1f04b13, and the stage ran again from the
+placed database at 1f04b13. The synthesis and placement steps ran on eight CPUs with twelve threads, since
 CPUS was not given to ``make place``; the thread count, which decides the result, was 12
 throughout.
 
