@@ -182,5 +182,12 @@ pass:
   was tried there first and is not used: the timer counts antenna diodes as loads, so it
   read 23 fanout misses that sign-off does not count and buffered 26 nets.
 
-The capture port skew needs the port balance on the extracted layout, ahead of the hold
-sessions, and judged in capture as well as in func; that is the next change to the flow.
+The cause of the capture miss shows on the routed database with the ECO's own extraction
+at slow (port registers of capture, by the search of flow/port_balance.tcl: 57, from
+-0.466 to +0.544 ns of their mean, the u_link_d ones latest). u_link_d.nxt_q_reg's clock
+passes clkbuf_1_0_1_clock_group_net_5_regs, whose net carries 0.497 pF with the buf_8s
+that the balance hung on it and their wires to the registers' centroids (0.327 ns of
+slew), and clock_port_buffer_2 then takes 0.633 ns. Two changes follow: the new buffer
+beside its source net's driver, so that the long wire hangs on the buf_8, and the balance
+judged again on the extracted layout, ahead of the hold sessions, in capture as well as in
+func.
