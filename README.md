@@ -97,9 +97,10 @@ early ones behind buf_2 chains, to within 0.15 ns of the others' mean at slow on
 placement estimate. In the tenth pass, the first with it, the usb_clk port registers meet
 the bar in func and mbist; capture still misses (0.681 ns against 0.6): in sign-off's
 extraction the re-driven u_link_d branches came up to 0.4 ns later than the placement
-estimate put them, and in capture the whole usb tree runs 0.26 ns after the core tree. The
-balance has to be judged on the extracted layout, ahead of the hold ECO, and for capture
-as well as func.
+estimate put them, since their routed wires load the tap net they hang on to 0.5 pF, and
+in capture the whole usb tree runs 0.26 ns after the core tree. The next step puts each
+new buffer beside its source net's driver and judges the balance again on the extracted
+layout, ahead of the hold ECO, in capture as well as func.
 
 Open: every item of `signoff/pending`. The workload run fails R5's 57 MB/s a port, which
 USB 2.0 framing does not allow (a microframe carries at most about 53.9 MB/s of payload
