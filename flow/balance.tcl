@@ -102,6 +102,30 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 # test input brings the domain's mean arrival in capture at slow to the
 # core mean. The functional input is not touched.
 
+# A domain that comes out late is fed from the core_clk net one buffer
+# nearer the pad, where the mux's test input hangs on the core_clk pad
+# tree. In the eleventh pass the usb tree in capture ran 0.27 ns after
+# the core tree here and 0.31 ns after it in the routed layout, from
+# the usb mux's test input two buffers and 0.7 mm of wire below the
+# core_clk pad.
+proc raise_test_input {mux} {
+  set test   [$mux findITerm A1]
+  set driver [[$test getNet] getFirstOutput]
+  if {$driver eq "NULL"} { return 0 }
+  set inst [$driver getInst]
+  if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} { return 0 }
+  set upper [[$inst findITerm A] getNet]
+  if {$upper eq "NULL"} { return 0 }
+  # Only inside the tree: the upper net is driven by a buffer too, and
+  # the buffer passed over keeps other loads
+  set above [$upper getFirstOutput]
+  if {$above eq "NULL" || ![regexp {^sg13g2_buf_} [[[$above getInst] getMaster] getName]]} { return 0 }
+  if {[llength [[$test getNet] getITerms]] < 3} { return 0 }
+  $test disconnect
+  $test connect $upper
+  return 1
+}
+
 set delay_master [$db findMaster sg13g2_buf_2]
 set stage_delay  0.12
 set delayed      0
@@ -114,6 +138,11 @@ for {set round 0} {$round < 3} {incr round} {
     set mean [mean_arrival $members($domain)]
     append line [format ", %s %.3f ns (%d flops)" $domain $mean [llength $members($domain)]]
     set stages [expr {int(round(($core_mean - $mean) / $stage_delay))}]
+    if {$stages <= -1 && [raise_test_input $mux($domain)]} {
+      append line [format ", %s test input one buffer up" $domain]
+      set changed 1
+      continue
+    }
     if {$stages < 1} continue
     set test   [$mux($domain) findITerm A1]
     set source [$test getNet]

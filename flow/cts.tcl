@@ -446,7 +446,23 @@ for {set round 0} {$round < 5} {incr round} {
     } elseif {$master eq "sg13g2_buf_16"} {
       set groups [leaf_groups $loads [expr {$cluster_diameter * $dbu}]]
       if {[llength $groups] < 2} {
-        puts $slew_report "  $name $master, [llength $loads] loads in one cluster, left as is"
+        # One cluster far from its driver: the wire limits the slew, so a
+        # buf_8 at the cluster's centroid takes the loads.
+        set x 0
+        set y 0
+        foreach load $loads {
+          set x [expr {$x + [lindex $load 1]}]
+          set y [expr {$y + [lindex $load 2]}]
+        }
+        lassign [$inst getLocation] driver_x driver_y
+        set distance [expr {(abs($x / [llength $loads] - $driver_x) + abs($y / [llength $loads] - $driver_y)) / double($dbu)}]
+        if {$distance > $buffer_distance} {
+          split_leaf $output $loads
+          puts $slew_report [format "  %s %s, %d loads in one cluster %.0f um away, buf_8 at the cluster" \
+            $name $master [llength $loads] $distance]
+        } else {
+          puts $slew_report "  $name $master, [llength $loads] loads in one cluster, left as is"
+        }
         continue
       }
       foreach group $groups {

@@ -220,8 +220,29 @@ foreach clock $port_clocks {
       # to the registers hangs on the buf_8. At the registers' centroid
       # the tenth pass's routed wires loaded the shared tap net to 0.5 pF
       # and made its other leaves 0.4 ns late.
+      #
+      # A source net near the tree's root lies far from the registers. In
+      # the eleventh pass two such buf_8 (sized up to buf_16 later) drove
+      # their registers over wires of 1.0 to 1.3 mm, and the routed clock
+      # slew at typical came to 177 ps against sign-off's 150 ps. Where
+      # the registers' centroid lies more than the tree's buffer distance
+      # from the source driver, a second buf_8 at the centroid drives
+      # them, and the long wire carries one input pin. The extra stage
+      # is allowed for by asking the source to arrive one stage earlier
+      # where such a net exists.
       lassign $found source time
       lassign [[[$source getFirstOutput] getInst] getLocation] x y
+      lassign [centroid $iterms] centre_x centre_y
+      set distance [expr {(abs($centre_x - $x) + abs($centre_y - $y)) / double($dbu)}]
+      set repeated [expr {$distance > $buffer_distance}]
+      if {$repeated} {
+        set earlier [early_source [$block findNet $name] $clock [expr {$target - $port_lead - $port_stage_delay}]]
+        if {[llength $earlier]} {
+          lassign $earlier source time
+          lassign [[[$source getFirstOutput] getInst] getLocation] x y
+          set distance [expr {(abs($centre_x - $x) + abs($centre_y - $y)) / double($dbu)}]
+        }
+      }
       set buffer [odb::dbInst_create $block $port_master ${port_prefix}buffer_$port_drivers]
       set output [odb::dbNet_create $block ${port_prefix}net_$port_drivers]
       $output setSigType CLOCK
@@ -229,15 +250,27 @@ foreach clock $port_clocks {
       [$buffer findITerm X] connect $output
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
+      set sink_net $output
+      if {$repeated} {
+        set far    [odb::dbInst_create $block $port_master ${port_prefix}far_buffer_$port_drivers]
+        set output [odb::dbNet_create $block ${port_prefix}far_net_$port_drivers]
+        $output setSigType CLOCK
+        [$far findITerm A] connect $sink_net
+        [$far findITerm X] connect $output
+        $far setLocation $centre_x $centre_y
+        $far setPlacementStatus PLACED
+      }
       foreach iterm $iterms {
         $iterm disconnect
         $iterm connect $output
       }
+      # A chain added later goes in front of the buffer at the source
       dict set moved [$output getName] $buffer
       incr port_drivers
       set changed 1
-      puts $port_report [format "  %s: %d late, latest %.3f ns, moved to %s from %s (%.3f ns)" \
-        $name [llength $iterms] $latest [$buffer getName] [$source getName] $time]
+      puts $port_report [format "  %s: %d late, latest %.3f ns, moved to %s from %s (%.3f ns)%s" \
+        $name [llength $iterms] $latest [$buffer getName] [$source getName] $time \
+        [expr {$repeated ? [format ", %.0f um away, second buf_8 at the registers" $distance] : ""}]]
     }
 
     dict for {name sinks} $early {
