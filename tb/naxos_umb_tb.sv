@@ -1055,10 +1055,43 @@ module naxos_umb_tb;
     device.u_phy.turnaround_check = 1'b1;
   endtask
 
+  // Host A register read whose data byte is captured in test mode
+  // The clock source is switched only while both clocks are low, and each
+  // edge follows the last by at least 8.1 ns, which the PHY model needs to
+  // sample the bus after its own edge.
+  task automatic phy_read_captured(logic [5:0] address, output logic [7:0] rdata);
+    logic [31:0] value;
+    longint      reads = host_a.u_phy.register_reads;
+    realtime     give_up;
+    bit          frame_open = 1'b0;
+    fork
+      reg_write(REG_PHY_ACCESS, {1'b1, 14'h0, 2'd0, 1'b0, address, 8'h00});
+      begin
+        wait (host_a.u_phy.register_reads != reads);
+        @(negedge usb_clk);
+        if (core_clk) @(negedge core_clk);
+        frame_open = !spi_cs_n;
+        test_mode = 1'b1;
+        do begin
+          @(posedge core_clk);
+          #8.1ns;
+        end while (usb_clk);
+        test_mode = 1'b0;
+      end
+    join
+    check(!frame_open, "test-mode capture: an SPI frame was open when the clocks switched");
+    give_up = $realtime + 50us;
+    do reg_read(REG_PHY_ACCESS, value); while (value[31] && $realtime < give_up);
+    check(!value[31], "test-mode capture: PHY read never finished");
+    reg_read(REG_PHY_READ, value);
+    rdata = value[7:0];
+  endtask
+
   task automatic run_spi();
     logic [31:0] value;
     logic [31:0] words[8];
     logic [7:0]  phy_value;
+    logic [7:0]  patterns[2] = '{8'h5A, 8'hA5};
     watchdog_limit = 1600us;
 
     // Test mode under rst_n
@@ -1154,6 +1187,16 @@ module naxos_umb_tb;
                     host_b.u_phy.collisions));
     host_a.u_phy.collide_period = 0;
     host_b.u_phy.collide_period = 0;
+
+    // Read data through the test-mode capture branch of host A
+    // Host B is left out because its data pads carry the chain outputs in test mode.
+    step = "Read data through the test-mode capture branch";
+    foreach (patterns[i]) begin
+      phy_access(0, 1'b1, 6'h16, patterns[i], phy_value);
+      phy_read_captured(6'h16, phy_value);
+      check(phy_value == patterns[i], $sformatf("PHY A scratch reads %02h through the test-mode branch, %02h written",
+                                                phy_value, patterns[i]));
+    end
 
     // Clear-on-write figures
     step = "Clear-on-write figures";
