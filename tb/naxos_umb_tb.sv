@@ -665,6 +665,23 @@ module naxos_umb_tb;
     end while (result == RESULT_NAK && tries < 200 && !stop_stream[host]);
   endtask
 
+  // A fetch is acknowledged downstream before its data goes to the host, so the
+  // device no longer offers a packet that a host has received
+  task automatic expect_acknowledged(int host, int endpoint, byte unsigned payload[$]);
+    foreach (contexts[i]) begin
+      context_t item = contexts[i];
+      device_endpoint source;
+      if (item.host != host || item.host_endpoint != endpoint || !item.direction_in
+          || item.kind == TYPE_CONTROL || item.kind == TYPE_ISOCHRONOUS)
+        continue;
+      source = device.find(item.device_address, item.device_endpoint, 1'b1);
+      if (source == null || source.source.size() == 0) continue;
+      check(!(source.source[0].offered && scoreboard::same(source.source[0].bytes, payload)),
+            $sformatf("host %0d IN %0d got data that device endpoint %0d.%0d has not been acknowledged for",
+                      host, endpoint, item.device_address, item.device_endpoint));
+    end
+  endtask
+
   // Bulk IN until count packets arrived
   task automatic stream_in(int host, int endpoint, int count);
     int got = 0;
@@ -679,6 +696,7 @@ module naxos_umb_tb;
       end
       case (result)
         RESULT_DATA: begin
+          expect_acknowledged(host, endpoint, payload);
           scoreboard::host_in(host, host_address(host), endpoint, payload);
           received_in[host]++;
           got++;
@@ -1591,7 +1609,7 @@ module naxos_umb_tb;
     int result;
     int acked;
     byte unsigned payload[$];
-    watchdog_limit = 1600us;
+    watchdog_limit = 2ms;
     bring_up();
     start_hosts();
     standard_contexts(0);
@@ -1723,6 +1741,40 @@ module naxos_umb_tb;
     reg_read(REG_MERGER_LOOP_MAX, value);
     check(value[4:0] >= 4 && value[4:0] <= 8 && value[31:5] == 0,
           $sformatf("MERGER_LOOP_MAX %08h after uncontended retries, 4 to 8 expected", value));
+
+    // IN through the fetch buffer of a full store
+    // Host B's pool is held by OUT data that its device NAKs, so each IN is fetched into the
+    // reserved buffer, left unacknowledged, and fetched again with an ACK before the host gets it.
+    step = "IN through the fetch buffer of a full store";
+    standard_contexts(1);
+    for (int i = 4; i <= 8; i++) add_context(1, i, TYPE_BULK, 1'b0, i, 50, i - 3, 512);
+    set_nak_count(40, 1, 1'b0, 1000000);
+    set_nak_count(40, 3, 1'b0, 1000000);
+    for (int i = 1; i <= 5; i++) set_nak_count(50, i, 1'b0, 1000000);
+    acked = 0;
+    for (int round = 0; round < 3; round++) begin
+      for (int ep = 1; ep <= 8; ep++) begin
+        if (ep == 2) continue;
+        make_payload(1, ep, sequence_out[1][ep], 64, payload);
+        host_bulk_out(1, ep, payload, result);
+        if (result == RESULT_ACK || result == RESULT_NYET) begin
+          scoreboard::host_out(1, HOST_ADDRESS_B, ep, payload);
+          sequence_out[1][ep]++;
+          acked++;
+        end
+      end
+    end
+    check(acked == 14, $sformatf("host B store took %0d buffers, 14 expected", acked));
+    item = device.find(40, 2, 1'b1);
+    fill_device_in(40, 2, 2, 64, 9);
+    stream_in(1, 2, 2);
+    check(item.transactions - item.naks == 4,
+          $sformatf("%0d data transactions for 2 packets through the fetch buffer, 4 expected",
+                    item.transactions - item.naks));
+    set_nak_count(40, 1, 1'b0, 0);
+    set_nak_count(40, 3, 1'b0, 0);
+    for (int i = 1; i <= 5; i++) set_nak_count(50, i, 1'b0, 0);
+    wait_drained(300us, "fetch buffer", 1);
   endtask
 
   // ------------------------------------------------------------------
