@@ -2051,7 +2051,7 @@ module naxos_umb_tb;
     logic [31:0] value;
     context_t refused;
     longint sofs;
-    watchdog_limit = 3ms;
+    watchdog_limit = 4ms;
     bring_up();
 
     // A load over 40 us a microframe is refused
@@ -2116,6 +2116,17 @@ module naxos_umb_tb;
             $sformatf("streams fetched %0d and %0d packets after their tokens ended",
                       stream_a.transactions - fetches_a, stream_b.transactions - fetches_b));
     end
+
+    // Three narrow packets a microframe
+    // Packets of 512 bytes take single buffers, so the stream holds six of them
+    // across the interval that is sent and the one that is fetched.
+    step = "Three narrow packets a microframe";
+    forget_contexts(0, 1, 1);
+    add_context(0, 1, TYPE_ISOCHRONOUS, 1'b1, 4, 20, 4, 512, 0, 3);
+    set_generated(20, 4);
+    iso_reader(0, 4, 3, 4);
+
+    // Nothing expired in the run
     reg_read(REG_COUNT_A, value);
     check(value[31:16] == 0, $sformatf("host A expired %0d periodic transactions", value[31:16]));
     reg_read(REG_COUNT_B, value);
