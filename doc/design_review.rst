@@ -302,6 +302,8 @@ R10    port skew in capture (sign-off, eighth pass)                        pass
        capture arrival by domain (own report, tenth pass): slow core       pass
        3.492, usb 3.752, spi 3.519 ns
        the same (eleventh pass): slow core 3.466, usb 3.778, spi 3.462 ns  fail (0.312)
+       the same (twelfth pass): slow core 3.529, usb 3.582, spi 3.559 ns   pass (0.053)
+       port skew in every mode (sign-off, twelfth pass)                    pass
 R11    SRAM clock tap 1.95 ns ahead of its pin registers at slow           pass
        hold at SRAM inputs at fast (sign-off, tenth pass)                  pass
 R12    floorplan check (orientation, halos, channels)                      pass
@@ -329,12 +331,12 @@ R25    output setup in capture at slow (sign-off, eighth pass)             fail 
        the same (sign-off, tenth pass)                                     pass (+0.887)
 C1     bench ``workload``: every port against its own USB 2.0 bound,      pass (94.8%)
        lowest port 94.8% (host A), merger loop 4 cycles, payload word
-       wait 2 cycles; coverage and mutants (sign-off, eleventh pass)       pass
-       power and static IR in func (sign-off, eleventh pass)               pass
-C2     ULPI data pads within their tables at every corner (sign-off        pass
-       electrical, eleventh pass)
-C3     release window from dir to the data pins in func and mbist          pass (+2.311)
-       (sign-off, eleventh pass): worst +2.311 ns at slow, +5.655 ns at
+       wait 2 cycles; coverage and mutants (sign-off, twelfth pass)        pass
+       power and static IR in func (sign-off, twelfth pass)                pass
+C2     ULPI data pads within their tables at every corner, every pin       pass
+       inside its capacitance limit (sign-off electrical, twelfth pass)
+C3     release window from dir to the data pins in func and mbist          pass (+2.321)
+       (sign-off, twelfth pass): worst +2.321 ns at slow, +5.659 ns at
        fast
 C4     synthesis count by unit: 49,633 cells                               pass
 =====  ==================================================================  ============

@@ -16,7 +16,7 @@ release holds the files below, all from that one run.
 ==========================  ==============================================================
 Item                        Content
 ==========================  ==============================================================
-Source                      commit 59ac5e8 (flow), the eleventh pass
+Source                      commit 15a4f13, the twelfth pass
 Layout                      naxos_umb.gds, sealed and filled, as judged by DRC and LVS
 Views                       the abstract, netlists, parasitics, timing models and
                             constraints that the integration notes list under hand-off
@@ -34,15 +34,19 @@ Each row names the target of the specification that it answers.
 ==================================  ====================  ================================
 Figure                              Target                Release run
 ==================================  ====================  ================================
-Sign-off verdict                    SIGNOFF PASS          SIGNOFF FAIL, 25 checks pass
-Setup, worst slack at slow          0 ns or more          +0.344 ns (func, mbist)
-Hold, worst slack at every corner   0 ns or more          +0.057 ns (shift, fast)
+Sign-off verdict                    SIGNOFF PASS          SIGNOFF OPEN, 28 checks pass,
+                                                          routing top layer open
+Setup, worst slack at slow          0 ns or more          +0.424 ns (func, mbist)
+Hold, worst slack at every corner   0 ns or more          +0.063 ns (shift, fast)
+Clock slew at the registers         150 ps                139 ps (typical)
 Static drop, func, 1.25 x load      2% per rail           VDD 0.38%, VSS 0.29%
-Static drop, shift, 1.25 x load     2% per rail           VDD 0.475%, VSS 0.397%
-Hold buffer share                   under 8%              3.43%
+Static drop, shift, 1.25 x load     2% per rail           VDD 0.474%, VSS 0.397%
+Hold buffer share                   under 8%              3.38%
 Shift groups                        a quarter each, 10%   23.0 to 26.4%
+Capture arrival by domain, slow     within 0.3 ns         usb 0.053 ns after core
 Scan shift, final netlist           all eight chains      pass, with capture
 MBIST, final netlist                all ten SRAMs         pass
+Gate-level bench                    every run             22 of 22
 DRC and LVS                         clean                 3 of 3, 25 of 25
 Die area                            6,452,413 um2 at most 6,452,413 um2
 ==================================  ====================  ================================
@@ -50,23 +54,17 @@ Die area                            6,452,413 um2 at most 6,452,413 um2
 Known limits
 ============
 
-The release is signed off only if its run gives SIGNOFF PASS with every own check passing.
-Every item that the run left open is listed, with its figure and cause, in the integration
-notes under items not signed off, and is repeated here from the release run.
+Every sign-off check and every own check passed in the release run except one item. The
+routing check counts the 50 signal ports' bond pad openings on TopMetal2 as signal wires
+above Metal5, so its top-layer item is open under a 'tool:' row. This item is not signed
+off by the command; the floorplan check's routing-layer item (no routed signal wire above
+Metal5) stands in for it. Because of it the main run's verdict is SIGNOFF OPEN and not
+SIGNOFF PASS, and ``signoff run --release`` on the same build, under which nothing may be
+open, gave SIGNOFF FAIL (29 passed; failed: routing).
 
-==============================  ================================================================
-Limit                           Figure and cause
-==============================  ================================================================
-electrical                      ``done[22]_reg/Q`` at 322.8 fF against 300 fF at slow (fix in
-                                commit 6e355cc, not yet in a pass)
-clock slew                      six u_link_d registers at 177 ps against 150 ps at typical
-gate-level spi run              fails on the final netlist from a bench fault (fix in commit
-                                07ce3f5, passes on that netlist outside sign-off)
-capture arrival by domain       usb 0.312 ns after core at slow, against 0.3 ns
-routing top layer               not judged correctly by the command ('tool:' row)
-==============================  ================================================================
+The kit characterizes its SRAMs for the fast corner at -55 C while the standard cells and
+pads are at -40 C there, as the specification's clock section describes.
 
-Release 1.0 is therefore not signed off. ``signoff run --release`` on the same build gave
-SIGNOFF FAIL (25 passed; failed: gatesim, rtl, routing, clocks, electrical). Its register
-check failed where the main run's passed on the same netlist; the run record of the
-eleventh pass gives both.
+The bench gained three checks after the release commit (46c93fc, 3648e67, aa04762) for
+mutants that survived in the release run. They pass on the RTL and are judged there by
+CI, and have not been run by sign-off on the release's final netlist.

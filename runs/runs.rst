@@ -44,6 +44,8 @@ Date        Commit    Stage reached           WNS (ns)     TNS (ns)  Hold      O
 2026-12-25  1f04b13   route, ECO, GDS         +0.352       \-        +0.055    0           3 of 3    1.369      2026-12-25_tenth_pass.rst
 2026-12-26  a324b9b   global route            -0.350       -1.797    +0.036    0           \-        \-         2026-12-26_eleventh_pass.rst
 2026-12-26  59ac5e8   route, ECO, sign-off    +0.344       \-        +0.057    0           3 of 3    1.325      2026-12-26_eleventh_pass.rst
+2026-12-26  15a4f13   global route            -0.104       -0.166    -0.002    0           \-        1.318      2026-12-26_twelfth_pass.rst
+2026-12-26  15a4f13   route, ECO, sign-off    +0.424       \-        +0.063    0           3 of 3    1.324      2026-12-26_twelfth_pass.rst
 ==========  ========  ======================  ===========  ========  ========  ==========  ========  =========  ====================================
 
 Area is the standard-cell area at that stage, without the ten SRAMs (0.779 mm2) and pads. The
@@ -89,3 +91,8 @@ The a324b9b and 59ac5e8 rows are the eleventh pass, the release run (floorplan t
 a324b9b, whose stage inputs are those of 59ac5e8, ECO and sign-off at 59ac5e8). The second
 row is sign-off's recorded run: setup and hold met in every mode and corner, area the
 final standard-cell area.
+
+The 15a4f13 rows are the twelfth pass, the release run of release 1.0, from one clean
+checkout. Its second row is sign-off's recorded run (SIGNOFF OPEN, the routing 'tool:'
+row alone open): setup and hold met in every mode and corner, area the final
+standard-cell area.

@@ -6,16 +6,16 @@ naxos_umb,bench_periodic_worst_clocks,4180
 naxos_umb,bench_port_rate_pct,94.8
 naxos_umb,bench_window_end_ns,512797
 naxos_umb,bench_window_start_ns,383997
-naxos_umb,cell_area_um2,1.32501e+06
+naxos_umb,cell_area_um2,1.32402e+06
 naxos_umb,core_area_um2,3.29205e+06
 naxos_umb,die_area_um2,6.45241e+06
 naxos_umb,excepted_endpoints,114178
 naxos_umb,exceptions,16
-naxos_umb,hold_slack_ns,0.056813
-naxos_umb,max_delays_ns,156.316
+naxos_umb,hold_slack_ns,0.062686
+naxos_umb,max_delays_ns,156.288
 naxos_umb,period_ns,8.695
-naxos_umb,power_mw,119.751
-naxos_umb,setup_slack_ns,0.343867
+naxos_umb,power_mw,119.678
+naxos_umb,setup_slack_ns,0.423523
 naxos_umb,synth_cells,49683
 naxos_umb,timed_endpoints,94886
-naxos_umb,wire_length_um,4.91065e+06
+naxos_umb,wire_length_um,4.91066e+06

@@ -13,7 +13,7 @@ set output [expr {[info exists ::env(AREA_OUT)] ? $::env(AREA_OUT) : "build/repo
 set causes {
   "clock tree"            {^clkbuf|^clkload|^clock_(gate|split|group|fanout|sram|tap|slew)_}
   "early register delay"  {^clock_delay_}
-  "port balance"          {^clock_port_}
+  "port balance"          {^(clock|eco)_port_}
   "test clock delay"      {^clock_test_delay_}
   "hold cells"            {^hold}
   "antenna diodes"        {^ANTENNA}

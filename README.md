@@ -7,53 +7,50 @@ issued to an external hub through a third ULPI port. A SPI port gives access to 
 registers and runs the memory BIST. The chip is one flat level, `naxos_umb`, with ten
 SRAMs in a 68-pad ring on a 2,540.16 um square die, at 115 MHz.
 
-<img src="runs/routed.png" width="320" alt="naxos_umb, sealed and filled, eleventh pass">
+<img src="runs/routed.png" width="320" alt="naxos_umb, sealed and filled, twelfth pass">
 
-The picture is the sealed, filled layout of the eleventh pass, the release run, built by
-`make signoff` from a clean checkout with the flow of commit 59ac5e8 and recorded in
-runs/2026-12-26_eleventh_pass.rst. runs/congestion.png is its congestion map before
-detailed routing, and doc/results.rst holds its result tables.
+The picture is the sealed, filled layout of the twelfth pass, the release run of release
+1.0 at commit 15a4f13, built by `make signoff` from a clean checkout with an empty build
+and recorded in runs/2026-12-26_twelfth_pass.rst. runs/congestion.png is its congestion
+map before detailed routing, and doc/results.rst holds its result tables.
 
-**Release 1.0 is not signed off.** The release run's verdict is SIGNOFF FAIL: 25 checks
-pass, DRC and LVS among them, and three fail: one flop output over its capacitance limit
-(322.8 fF against 300 fF), six u_link_d registers at 177 ps of clock slew at typical
-against 150 ps, and the spi run on the final netlist, whose new test-mode step the bench
-judged wrongly. The first and the third are fixed in commits 6e355cc and 07ce3f5, each
-tried on the release run's own database or netlist, and not yet in a whole pass. The
-routing check's top-layer item stays open as a fault of the command ('tool:' row, below).
-`signoff run --release` on the same build also gave SIGNOFF FAIL, with its register check
-failing (it passed in the main run on the same netlist) and the routing row
-counted as failed. doc/release.rst lists the release and its limits.
+**Release 1.0 (commit 15a4f13): SIGNOFF OPEN.** The release run passes 28 sign-off checks,
+DRC and LVS among them, and every own check. One item is open: the routing check's top
+layer, which counts the bond pad openings of the signal ports as wires above Metal5
+('tool:' row, below). That item is **not signed off by the command**, so the release is
+not SIGNOFF PASS. `signoff run --release` on the same build gave SIGNOFF FAIL for the
+same item alone (29 passed; failed: routing), since nothing may be open under the release
+bars. doc/release.rst lists the release and its limits.
 
 ## Targets
 
 The table gives each target of the requirements against the release run's figures
-(eleventh pass, flow of commit 59ac5e8), unless the row names another run.
+(twelfth pass, commit 15a4f13), unless the row names another run.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow 1.08 V 125 C | 8.695 ns in every mode | met in every mode, worst +0.344 ns in func and mbist (u_link_d.data_taken_q[3]_reg, a crossing bounded to one core period); outputs in capture +1.150 ns (ulpi_b_data[4]) | sign-off |
-| Hold at every corner | no violation | met in every mode and corner, worst +0.057 ns (shift at fast, bist[55]_reg) | sign-off |
-| ULPI turnaround release (C3) | data pins at high impedance 9.67 ns after dir at its pin | met in func and mbist, worst +2.311 ns at slow and +5.655 ns at fast | sign-off |
-| Board load (C2) | 8 pF on every signal port, inside the pads' tables | every ULPI data pad inside its tables; one flop output at 322.8 fF against 300 fF (open) | sign-off |
-| Cells | about 50,000 after correction C4 | 49,633 synthesized, 11,066 flops (EP_CONTEXTS = 16) | synthesis report |
+| Core clock, setup at slow 1.08 V 125 C | 8.695 ns in every mode | met in every mode, worst +0.424 ns in func and mbist (u_store_b.u_bank[2].u_memory.pin_din[28]_reg); outputs in capture +1.204 ns (ulpi_b_data[0]) | sign-off |
+| Hold at every corner | no violation | met in every mode and corner, worst +0.063 ns (shift at fast, u_queue_b.u_descriptors.pin_address[3]_reg) | sign-off |
+| ULPI turnaround release (C3) | data pins at high impedance 9.67 ns after dir at its pin | met in func and mbist, worst +2.321 ns at slow and +5.659 ns at fast | sign-off |
+| Board load (C2) | 8 pF on every signal port, inside the pads' tables | met; every pin inside its capacitance limit | sign-off |
+| Cells | about 50,000 after correction C4 | 49,683 synthesized, 11,066 flops (EP_CONTEXTS = 16) | sign-off |
 | Core utilization | 56% at the start | 55.2% at the floorplan; 63.9% in the final layout, growth by cause in the run record | floorplan check, physical report |
 | Die | square, outline fixed at RTL freeze (at most 6,452,413 um2) | 2,540.16 um square, 6,452,413 um2 | sign-off |
-| Workload throughput (R5, C1) | every port at least 90% of its own USB 2.0 bound | lowest port 94.8% (host A 54.07 MB/s of 57.05), host B 95.4%, downstream 96.5% | bench, sign-off |
+| Workload throughput (R5, C1) | every port at least 90% of its own USB 2.0 bound | lowest port 94.8% | bench, sign-off |
 | Merger loop | at most 8 core cycles without contention | 4 | bench, sign-off |
 | Payload word wait | at most 7 core cycles | 2 | bench, sign-off |
-| Coverage | 90% of lines and branches | 95.4% of lines, 93.3% of branches | sign-off |
-| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | sign-off |
-| Static IR drop, func | 2% per rail at 1.25 times the workload's load | VDD 0.38%, VSS 0.29% (0.30% and 0.23% at the load) | sign-off ir |
-| Static IR drop, shift | 2% per rail at 1.25 times the load | VDD 0.475%, VSS 0.397% from the chain-shift activity | own script in make signoff |
-| Port skew | port registers within 3% of the period of their mean | met in every mode and corner | sign-off |
-| Clock slew | 150 ps at the registers | 177 ps at six u_link_d registers at typical (open) | sign-off |
-| Capture arrival by domain (R10) | within 0.3 ns of core | slow: core 3.466, usb 3.778 (0.312, open), spi 3.462 ns; typical and fast met | physical report |
+| Coverage | 90% of lines and branches | 95.4% of lines, 93.3% of branches; 95.9% and 93.7% with the bench at aa04762 (CI) | sign-off, CI |
+| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20; 29 of 30 and 19 of 20 with the bench at aa04762 (CI) | sign-off, CI |
+| Static IR drop, func | 2% per rail at 1.25 times the workload's load | VDD 0.38%, VSS 0.29% (0.31% and 0.23% at the load) | sign-off ir |
+| Static IR drop, shift | 2% per rail at 1.25 times the load | VDD 0.474%, VSS 0.397% from the chain-shift activity | own script in make signoff |
+| Port skew | port registers within 3% of the period of their mean | met in every mode and corner (usb 0.292 ns of 0.5 in func, core 0.350 ns of 0.6 in capture) | sign-off |
+| Clock slew | 150 ps at the registers | 139 ps at typical | sign-off |
+| Capture arrival by domain (R10) | within 0.3 ns of core | slow: core 3.529, usb 3.582, spi 3.559 ns; typical and fast met | physical report |
 | Shift groups | a quarter of the scan flops each, within 10% | 24.8, 25.8, 26.4, 23.0% of 11,064 | physical report |
-| Hold buffers | under 8% of standard-cell area | 3.43% (2,788 buffers) | physical report |
+| Hold buffers | under 8% of standard-cell area | 3.38% (2,743 buffers) | physical report |
 | Scan shift and BIST on the final netlist | pass | pass: all eight chains with the capture of every group, all ten SRAMs | make signoff |
-| Gate-level bench | every run on the synthesized and final netlists | 21 of 22: the spi run fails on the final netlist (open, bench fix 07ce3f5) | sign-off |
-| DRC, LVS, antennas | clean | DRC passes 3 of 3 items (5,764 s); LVS 25 of 25; no antenna violation | sign-off |
+| Gate-level bench | every run on the synthesized and final netlists | 22 of 22 | sign-off |
+| DRC, LVS, antennas | clean | DRC passes 3 of 3 items; LVS 25 of 25; no antenna violation | sign-off |
 
 ## Status
 
@@ -62,36 +59,25 @@ flops at synthesis, core 1,814.40 um, die 2,540.16 um). Since then the RTL chang
 (a capture mux at each ULPI input register) and R25 (commit 41baf10, test mode holds the
 downstream data pads as inputs and the stp pads at 1).
 
-Closed by the release run: the workload run against each port's USB 2.0 bound (C1: 94.8%
-of its bound at the lowest port, merger loop 4 core cycles, payload word wait 2), coverage
-(lines 95.4%, branches 93.3%) and mutants (27 of 30, 18 of 20 in control logic), power and
-static IR in func from sign-off and in shift from the own script, the 8 pF board load (C2)
-with every ULPI data pad inside its tables, the 9.67 ns ULPI turnaround release window
-(C3) timed in func and mbist at every corner, port skew in every mode (the capture miss of
-the tenth pass is closed by the port balance on the extracted layout), setup and hold in
-every mode and corner, DRC, LVS, antennas, crossings, equivalence and the register check
-against the RTL.
+Closed by the release run: the workload run against each port's USB 2.0 bound (C1),
+coverage and mutants, power and static IR in func from sign-off and in shift from the own
+script, the 8 pF board load (C2), the 9.67 ns ULPI turnaround release window (C3) timed in
+func and mbist at every corner, port skew and clock slew in every mode, setup and hold in
+every mode and corner, electrical limits, the gate-level bench on both netlists, DRC, LVS,
+antennas, crossings, equivalence and the register check against the RTL. The own physical
+report, scan shift with capture, MBIST, shift IR and four-state checks pass.
 
-Open, each in `signoff/pending` with its figure:
+Open, in `signoff/pending` with its figure:
 
-- electrical: `done[22]_reg/Q` at 322.8 fF against 300 fF at slow. The ECO's sizing step
-  missed it under its escaped database name; commit 6e355cc sizes it up (tried on the
-  release run's routed database).
-- clock slew: six u_link_d registers at 177 ps at typical against 150 ps. The tree stage's
-  port balance places each new buffer beside the driver of an earlier net, about 1 mm from
-  these registers, and the wire sets the slew. A buffer at the registers' end of such a
-  wire, balanced afterwards, is the next step; it is not written yet.
-- gatesim: the spi run on the final netlist. Its test-mode step took the scan chains'
-  outputs on the host B data pads for a drive against dir. Commit 07ce3f5 stops the
-  turnaround check in that step; the bench rebuilt with it from sign-off's gate-level
-  build passes the spi run on the final netlist from all three starts.
-- the own physical report: in capture at slow the usb domain's mean clock arrival is
-  0.312 ns after the core domain's, against 0.3 ns (sign-off's port-skew bar in capture,
-  0.6 ns, is met).
 - routing top layer ('tool:' row): the routing check counts the 50 signal ports' bond pad
-  openings on TopMetal2 as signal wires above Metal5 (signoff 1.6d, sixth to eleventh
+  openings on TopMetal2 as signal wires above Metal5 (signoff 1.6d, sixth to twelfth
   passes). This item is **not signed off by the command**. The floorplan check's
   routing-layer item (no routed signal wire above Metal5) stands in for it.
+
+Known weaknesses: mutant 10 (a host reset's queue count ends a few cycles late) survives
+the bench, and mutant 99 is equivalent; the bench checks that catch mutants 14, 22 and 95
+came after the release commit and have not been run at gate level by sign-off. The bench
+runs take about 65 s together, over sign-off's guide of 40 s.
 
 The kit characterizes its SRAMs for the fast corner at 1.32 V and -55 C, while the fast
 corner of the standard cells and pads is -40 C. Hold on paths that an SRAM launches is
