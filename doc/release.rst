@@ -66,5 +66,6 @@ The kit characterizes its SRAMs for the fast corner at -55 C while the standard 
 pads are at -40 C there, as the specification's clock section describes.
 
 The bench gained three checks after the release commit (46c93fc, 3648e67, aa04762) for
-mutants that survived in the release run. They pass on the RTL and are judged there by
-CI, and have not been run by sign-off on the release's final netlist.
+mutants that survived in the release run. CI judges them on the RTL, and sign-off's
+gate-level check with them passed 22 of 22 items on the release run's synthesized and
+final netlists (a run of that check alone).

@@ -219,12 +219,12 @@ utilization, final                63.9% (started at 56%)                        
 The routing check's top-layer item stays open under its 'tool:' row, and the floorplan
 check's routing-layer item stands in for it. Five mutants survive in this run's draw (10,
 14, 22, 95 and 99). Bench checks for 14, 22 and 95 were added after the run (46c93fc,
-3648e67, aa04762): the mutants check of CI at aa04762 catches them, leaving 10 and 99
-(29 of 30, 19 of 20 in control logic). Those three bench steps have not been judged by
-sign-off's gate-level check on this pass's final netlist. Mutant 99 is equivalent (the
-mutated state match is true whenever its only user, the configuration write's completion,
-can occur). Mutant 10 delays the end of a host reset's queue count by a few cycles, which
-no functional output shows unless a downstream microframe begins inside those cycles, and
-no bench check is written for it. The bench runs take 69 s together in this run
-against sign-off's guide of 40 s, which slows the gate-level and mutant checks but fails
-nothing.
+3648e67, aa04762): the mutants check of CI at aa04762 catches them, leaving 10 and 99 (29
+of 30, 19 of 20 in control logic). With those steps, ``signoff run --only
+lock,design,bench,gatesim`` at a5dfc62 on this pass's build passed 22 of 22 gate-level
+items (553 s). Mutant 99 is equivalent (the mutated state match is true whenever its only
+user, the configuration write's completion, can occur). Mutant 10 delays the end of a host
+reset's queue count by a few cycles, which no functional output shows unless a downstream
+microframe begins inside those cycles, and no bench check is written for it. The bench
+runs take 69 s together in this run against sign-off's guide of 40 s, which slows the
+gate-level and mutant checks but fails nothing.

@@ -75,9 +75,10 @@ Open, in `signoff/pending` with its figure:
   routing-layer item (no routed signal wire above Metal5) stands in for it.
 
 Known weaknesses: mutant 10 (a host reset's queue count ends a few cycles late) survives
-the bench, and mutant 99 is equivalent; the bench checks that catch mutants 14, 22 and 95
-came after the release commit and have not been run at gate level by sign-off. The bench
-runs take about 65 s together, over sign-off's guide of 40 s.
+the bench, and mutant 99 is equivalent. The bench checks that catch mutants 14, 22 and 95
+came after the release commit (aa04762); `signoff run --only lock,design,bench,gatesim`
+with them on the release run's build passed 22 of 22 gate-level items. The bench runs
+take about 65 s together, over sign-off's guide of 40 s.
 
 The kit characterizes its SRAMs for the fast corner at 1.32 V and -55 C, while the fast
 corner of the standard cells and pads is -40 C. Hold on paths that an SRAM launches is
