@@ -11,6 +11,7 @@ set vcd      [expr {[info exists ::env(IR_VCD)] ? $::env(IR_VCD) : ""}]
 set scale    [expr {[info exists ::env(IR_SCALE)] ? $::env(IR_SCALE) : 1.25}]
 set limit    [expr {[info exists ::env(IR_LIMIT_PCT)] ? $::env(IR_LIMIT_PCT) : 2.0}]
 set output   [expr {[info exists ::env(IR_OUT)] ? $::env(IR_OUT) : "build/ir"}]
+set currents [expr {[info exists ::env(IR_CURRENTS)] ? $::env(IR_CURRENTS) : 1}]
 set supply   1.20
 
 if {$database eq "" || ![file readable $database]} {
@@ -298,7 +299,14 @@ proc solve {rail stem} {
     puts $file [format "%.3f,%.3f,%.3f,%.2f" $x $y $size [expr {$rail eq "VDD" ? $supply : 0.0}]]
   }
   close $file
-  analyze_power_grid -net $rail -vsrc $output/$rail.vsrc -voltage_file $output/$rail.$stem.csv
+
+  # Segment currents at the load only, since the scaled solve's are
+  # the same times the scale
+  set options {}
+  if {$stem eq "load" && $::currents} {
+    set options [list -enable_em -em_outfile $output/$rail.$stem.current.csv]
+  }
+  analyze_power_grid -net $rail -vsrc $output/$rail.vsrc -voltage_file $output/$rail.$stem.csv {*}$options
   return [worst_drop $output/$rail.$stem.csv $rail]
 }
 
