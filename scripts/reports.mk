@@ -83,7 +83,7 @@ $(SLOT_ROOT)/%/ir.txt: $(SLOT_DB) scripts/pad_slots.tcl scripts/static_ir.tcl fl
 	SLOT_DB=$(SLOT_DB) SLOT_SIDE=$(word 1,$(subst _, ,$*)) SLOT_POSITION=$(word 2,$(subst _, ,$*)) \
 	  SLOT_OUT=$(@D)/build/flow/2_1_floorplan.odb $(SLOT_REPORT) scripts/pad_slots.tcl > $(@D)/move.log 2>&1
 	cd $(@D) && $(SLOT_REPORT) flow/pdn.tcl > pdn.log 2>&1
-	-IR_DB=$(@D)/build/flow/2_2_pdn.odb IR_OUT=$(@D)/ir $(SLOT_REPORT) scripts/static_ir.tcl > $(@D)/ir.log 2>&1
+	-IR_DB=$(@D)/build/flow/2_2_pdn.odb IR_OUT=$(@D)/ir IR_CURRENTS=0 $(SLOT_REPORT) scripts/static_ir.tcl > $(@D)/ir.log 2>&1
 	grep -E "^(PASS|FAIL) " $(@D)/ir.log > $@
 
 pad-slots: $(addsuffix /ir.txt,$(SLOT_DIRS))
@@ -118,8 +118,8 @@ results:
 	  --shift-ir-files $(REPORT_OUT)/shift_ir --scan build/sim/scan_shift.log \
 	  --mbist build/sim/mbist_gate/result.txt --note "$(RESULTS_NOTE)" $(if $(RESULTS_PARTIAL),--partial)
 
-# The generator must stop on a missing sign-off report and on a slack
-# item that it cannot read, and write nothing.
+# The generator must stop on a missing sign-off report, on a slack item
+# that it cannot read and on a missing power group, and write nothing.
 results-bad:
 	@mkdir -p $(REPORT_OUT)/results_bad
 	! python3 scripts/results.py --run bad --signoff $(REPORT_OUT)/results_bad/none \
@@ -130,8 +130,13 @@ results-bad:
 	  --out $(REPORT_OUT)/results_bad/unparsed.rst --pictures $(REPORT_OUT)/results_bad > $(REPORT_OUT)/results_bad/unparsed.txt 2>&1
 	cat $(REPORT_OUT)/results_bad/unparsed.txt
 	grep -q "slack:setup/func/slow_1p08V_125C not parsed" $(REPORT_OUT)/results_bad/unparsed.txt
+	! python3 scripts/results.py --run bad --signoff tests/cases/results_power_group \
+	  --out $(REPORT_OUT)/results_bad/power_group.rst --pictures $(REPORT_OUT)/results_bad > $(REPORT_OUT)/results_bad/power_group.txt 2>&1
+	cat $(REPORT_OUT)/results_bad/power_group.txt
+	grep -q "power of SRAMs (macro_power_mw) missing" $(REPORT_OUT)/results_bad/power_group.txt
 	test ! -e $(REPORT_OUT)/results_bad/missing.rst
 	test ! -e $(REPORT_OUT)/results_bad/unparsed.rst
+	test ! -e $(REPORT_OUT)/results_bad/power_group.rst
 
 # ------------------------------------------------------------------
 # Pad list

@@ -157,6 +157,47 @@ def func_ir(checks, figures, folder):
 
 
 # ------------------------------------------------------------------
+# Power by group
+# ------------------------------------------------------------------
+# Sign-off's power check gives the workload's power by group. The
+# groups share out the total, leakage included.
+
+POWER_GROUPS = [
+    ("Pads", "pad_power_mw"),
+    ("SRAMs", "macro_power_mw"),
+    ("Clock network", "clock_power_mw"),
+    ("Registers", "sequential_power_mw"),
+    ("Combinational logic", "combinational_power_mw"),
+]
+
+
+# "119.7 mW on the run test=workload, mode func, corner typ_1p20V_25C"
+def power_groups(checks):
+    check = checks.get("power")
+    if check is None:
+        return None, "sign-off's report has no power check"
+    if check.get("status") not in ("pass", "fail"):
+        reasons = "; ".join(entry.get("text", "").split("; see ")[0] for entry in check.get("items", []))
+        return None, f"sign-off's power check did not run ({check.get('status')}): {reasons}"
+    figures = check.get("figures", {})
+
+    def figure(key, name):
+        value = figures.get(key)
+        if not isinstance(value, dict) or "value" not in value:
+            raise InputError(f"report.json: power of {name} ({key}) missing")
+        return number(value["value"], f"power of {name} ({key})")
+
+    rows = [(group, figure(key, group)) for group, key in POWER_GROUPS]
+    text = item(checks, "power", "total")["text"]
+    match = re.match(r"[\d.]+ mW on the run (\S+), mode (\S+), corner (\S+)$", text)
+    if not match:
+        raise InputError(f"report.json: power:total not parsed: {text}")
+    return dict(rows=rows, leakage=figure("leakage_power_mw", "leakage"), total=figure("power_mw", "the total"),
+                window=figure("workload_ns", "the window"), run=match.group(1), mode=match.group(2),
+                corner=match.group(3)), None
+
+
+# ------------------------------------------------------------------
 # Drop map pictures
 # ------------------------------------------------------------------
 
@@ -354,6 +395,11 @@ def main():
     die = number(figures.get("die_width_um"), "die_width_um")
     missing = []
 
+    # Power by group
+    power, reason = power_groups(checks)
+    if not power:
+        missing.append(("Power by group", reason))
+
     # Setup at slow and hold at every corner
     setup_rows = []
     for mode in MODES:
@@ -448,6 +494,30 @@ def main():
                          "physical report and static drop script, and the gate-level scan shift and MBIST "
                          "simulations of the final netlist. Sign-off's constraints loaded every output with "
                          f"{' and '.join(f'{load:g}' for load in loads)} pF of board. {arguments.note}\n"))
+
+    out.append(section("Power", "="))
+    if power:
+        grouped = sum(value for _, value in power["rows"])
+        rows = [(group, f"{value:.2f}", f"{100.0 * value / power['total']:.1f}") for group, value in power["rows"]]
+        if abs(grouped - power["total"]) > 1e-3 * power["total"]:
+            rows.append(("Not in a group", f"{power['total'] - grouped:.2f}",
+                         f"{100.0 * (power['total'] - grouped) / power['total']:.1f}"))
+        rows.append(("Leakage, within the groups above", f"{power['leakage']:.3f}",
+                     f"{100.0 * power['leakage'] / power['total']:.2f}"))
+        rows.append(("Total", f"{power['total']:.2f}", "100.0"))
+        core = power["total"] - power["rows"][0][1]
+        out.append(paragraph(f"The workload's power is sign-off's power check over the bench's workload window "
+                             f"({power['window'] / 1000:.1f} us of the bench run {power['run'].split('=')[-1]}), "
+                             f"in mode {power['mode']} at the corner {power['corner']}, with the final layout's "
+                             "parasitics. The table gives it by group.\n"))
+        out.append(table(("Group", "Power (mW)", "Share (%)"), rows) + "\n")
+        out.append(paragraph(f"Without the pads, the core draws {core:.2f} mW, or {core / SUPPLY_V:.1f} mA from the "
+                             f"{SUPPLY_V:.2f} V core supply, at the workload's own load. At {IR_SCALE:g} times that "
+                             f"load, as the static drop is judged, it draws {IR_SCALE * core:.2f} mW "
+                             f"({IR_SCALE * core / SUPPLY_V:.1f} mA). The pad row is the pad cells' Liberty power, "
+                             "which does not separate their core supply from their I/O supply.\n"))
+    else:
+        out.append(paragraph("The run did not measure the power (see Not measured).\n"))
 
     out.append(section("Static drop", "="))
     out.append(paragraph(f"Each rail is solved at {IR_SCALE:g} times its load and held to {IR_LIMIT_PCT:g}% of "
