@@ -10,6 +10,9 @@ include model/model.mk
 -include flow/views.mk
 -include scripts/sim.mk
 -include scripts/reports.mk
+-include scripts/em.mk
+-include scripts/decap.mk
+include eco/eco.mk
 export THREADS
 export TMPDIR := /tmp
 
@@ -31,7 +34,7 @@ MODE_SDC   := $(addprefix constraints/,func.sdc mbist.sdc capture.sdc shift.sdc)
 SHARED_SDC := $(filter-out $(MODE_SDC),$(SDC))
 FUNC_SDC   := constraints/func.sdc $(SHARED_SDC)
 
-$(BUILD)/%.inputs: FORCE
+%.inputs: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -122,24 +125,30 @@ $(BUILD)/5_3_route_fast.spef: $(BUILD)/extract.inputs
 # hold sessions see the final clock arrivals.
 ECO_PORT_MODES := func capture
 ECO_SESSIONS := shift:fast shift:slow capture:fast mbist:fast func:fast func:slow
+
+# Run in FOLDER, where build/flow is the build folder of the layout
+define eco_sessions
+cd $(1) && input=$(BUILD)/5_2_route.odb; nets=; \
+for mode in $(ECO_PORT_MODES); do \
+  output=$(BUILD)/5_3_eco_ports_$$mode.odb; \
+  MODE=$$mode INPUT=$$input OUTPUT=$$output SPEF=$(BUILD)/5_3_route_slow.spef \
+    $(OPENROAD) -log $(BUILD)/5_3_eco_ports_$$mode.log flow/eco_ports.tcl || exit 1; \
+  input=$$output; nets="$$nets $(BUILD)/5_3_eco_ports_$$mode.nets"; \
+done; \
+for session in $(ECO_SESSIONS); do \
+  mode=$${session%:*}; corner=$${session#*:}; output=$(BUILD)/5_3_eco_$${mode}_$${corner}.odb; \
+  MODE=$$mode CORNER=$$corner INPUT=$$input OUTPUT=$$output SPEF=$(BUILD)/5_3_route_$$corner.spef \
+    $(OPENROAD) -log $(BUILD)/5_3_eco_$${mode}_$${corner}.log flow/eco_hold.tcl || exit 1; \
+  input=$$output; nets="$$nets $(BUILD)/5_3_eco_$${mode}_$${corner}.nets"; \
+done; \
+INPUT=$$input OUTPUT=$(BUILD)/5_3_eco_setup.odb SPEF=$(BUILD)/5_3_route_slow.spef \
+  $(OPENROAD) -log $(BUILD)/5_3_eco_setup.log flow/eco_setup.tcl || exit 1; \
+nets="$$nets $(BUILD)/5_3_eco_setup.nets"; \
+INPUT=$(BUILD)/5_3_eco_setup.odb NETS="$$nets" OUTPUT=$(BUILD)/5_3_eco.odb $(OPENROAD) -log $(BUILD)/5_3_eco_route.log flow/eco_route.tcl
+endef
+
 $(BUILD)/5_3_eco.odb: $(BUILD)/eco.inputs
-	input=$(BUILD)/5_2_route.odb; nets=; \
-	for mode in $(ECO_PORT_MODES); do \
-	  output=$(BUILD)/5_3_eco_ports_$$mode.odb; \
-	  MODE=$$mode INPUT=$$input OUTPUT=$$output SPEF=$(BUILD)/5_3_route_slow.spef \
-	    $(OPENROAD) -log $(BUILD)/5_3_eco_ports_$$mode.log flow/eco_ports.tcl || exit 1; \
-	  input=$$output; nets="$$nets $(BUILD)/5_3_eco_ports_$$mode.nets"; \
-	done; \
-	for session in $(ECO_SESSIONS); do \
-	  mode=$${session%:*}; corner=$${session#*:}; output=$(BUILD)/5_3_eco_$${mode}_$${corner}.odb; \
-	  MODE=$$mode CORNER=$$corner INPUT=$$input OUTPUT=$$output SPEF=$(BUILD)/5_3_route_$$corner.spef \
-	    $(OPENROAD) -log $(BUILD)/5_3_eco_$${mode}_$${corner}.log flow/eco_hold.tcl || exit 1; \
-	  input=$$output; nets="$$nets $(BUILD)/5_3_eco_$${mode}_$${corner}.nets"; \
-	done; \
-	INPUT=$$input OUTPUT=$(BUILD)/5_3_eco_setup.odb SPEF=$(BUILD)/5_3_route_slow.spef \
-	  $(OPENROAD) -log $(BUILD)/5_3_eco_setup.log flow/eco_setup.tcl || exit 1; \
-	nets="$$nets $(BUILD)/5_3_eco_setup.nets"; \
-	INPUT=$(BUILD)/5_3_eco_setup.odb NETS="$$nets" OUTPUT=$@ $(OPENROAD) -log $(BUILD)/5_3_eco_route.log flow/eco_route.tcl
+	$(call eco_sessions,.)
 
 $(BUILD)/6_final.odb: $(BUILD)/final.inputs
 	$(OPENROAD) -log $(BUILD)/6_final.log flow/finish.tcl
@@ -204,34 +213,48 @@ check:
 # ------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------
-# Every stage from a clean checkout to the sealed, filled GDS, then the
-# sign-off command and the project's own checks. A failing own check
-# stops nothing else, so that every figure of the run is recorded.
+# Release 1.1 from a clean checkout: release 1.0's stages to its final
+# database, the ECO to the sealed, filled GDS, then the sign-off command
+# and the project's own checks. A failing own check stops nothing else,
+# so that every figure of the run is recorded. Release 1.0 itself is
+# signed off from its own commit.
 
 # The sign-off command runs on CPUS and the own checks beside it on
 # OWN_CPUS, one after the other.
 
+SIGNOFF_CONFIG := signoff/naxos_umb_eco.toml
+SIGNOFF_OUT    := build/signoff/naxos_umb-1.1
+
 OWN_CHECKS := scan-shift scan-shift-bad scan-capture-bad mbist-gate physical-report shift-ir xcheck area-causes
 OWN_CPUS   ?= 8-14
 
+# The own checks judge the ECO's layout and netlist. The scan chains
+# are release 1.0's, which the ECO leaves as they are.
+OWN_LAYOUT := SIM_NETLIST=$(ECO)/6_final.v REPORT_DB=$(ECO)/6_final.odb SHIFT_DB=$(ECO)/6_final.odb \
+              EM_DB=$(ECO)/6_final.odb EM_SIGNOFF=$(SIGNOFF_OUT) XCHECK_SOURCES=$(ECO_SRC)
+
 # The views and the results follow the sign-off run, because the GDS and
-# the SPEF they hand off are those that it judged.
-signoff: gds
+# the SPEF they hand off are those that it judged. The current density
+# check reads the grid currents of sign-off's run and of the shift IR.
+signoff: eco-gds
 	$(MAKE) -k -j 2 signoff-run own-checks; status=$$?; \
-	$(MAKE) -k views results || status=1; exit $$status
+	$(MAKE) -k $(OWN_LAYOUT) CPUS=$(OWN_CPUS) current-density eco-views results spare-list RESULTS_SIGNOFF=$(SIGNOFF_OUT) \
+	  || status=1; exit $$status
 
 signoff-run:
-	taskset -c $(CPUS) signoff run signoff/naxos_umb.toml -j $(THREADS) --out build/signoff/naxos_umb --record
+	taskset -c $(CPUS) signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) --record
 
 own-checks:
-	$(MAKE) -k CPUS=$(OWN_CPUS) REPORT_CPUS=$(OWN_CPUS) $(OWN_CHECKS)
+	$(MAKE) -k CPUS=$(OWN_CPUS) REPORT_CPUS=$(OWN_CPUS) $(OWN_LAYOUT) $(OWN_CHECKS)
 
 xcheck:
 	scripts/xcheck.sh
 
-# Standard-cell area of each cause from placement to the final layout
+# Standard-cell area of each cause from placement to the final layout,
+# release 1.0's stages, then the ECO's
 AREA_STAGES := placement=$(BUILD)/3_place.odb tree=$(BUILD)/4_1_balance.odb hold=$(BUILD)/4_cts.odb \
-               groute=$(BUILD)/5_1_grt.odb route=$(BUILD)/5_2_route.odb final=$(BUILD)/6_final.odb
+               groute=$(BUILD)/5_1_grt.odb route=$(BUILD)/5_2_route.odb release=$(BUILD)/6_final.odb \
+               change=$(ECO)/7_1_functional.odb eco_final=$(ECO)/6_final.odb
 
 area-causes:
 	@mkdir -p build/reports

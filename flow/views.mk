@@ -6,6 +6,9 @@
 
 VIEWS        := build/views
 VIEW_SIGNOFF := build/signoff/naxos_umb
+
+# The layout's folder as sign-off's report names it
+VIEW_JUDGED_BUILD ?= $(BUILD)
 VIEW_CORNERS := slow typical fast
 VIEW_MODES   := func mbist capture shift
 VIEW_SDC     := $(wildcard constraints/*.sdc)
@@ -55,7 +58,7 @@ VIEW_JUDGED = python3 -c 'import json, sys; \
 
 $(VIEWS)/naxos_umb.gds: $(VIEWS)/layout.inputs
 	rm -f $@
-	$(VIEW_JUDGED) $(BUILD)/6_final.gds $$(sha256sum < $(BUILD)/6_final.gds | cut -d' ' -f1)
+	$(VIEW_JUDGED) $(VIEW_JUDGED_BUILD)/6_final.gds $$(sha256sum < $(BUILD)/6_final.gds | cut -d' ' -f1)
 	cp $(BUILD)/6_final.gds $@
 
 $(VIEWS)/naxos_umb.lef: $(VIEWS)/abstract.inputs
@@ -93,7 +96,7 @@ $(VIEWS)/naxos_umb_power.v: $(VIEWS)/power.inputs
 
 $(VIEWS)/naxos_umb_%.spef: $(VIEWS)/parasitics_%.inputs
 	rm -f $@
-	$(VIEW_JUDGED) $(BUILD)/6_final.odb $$(sha256sum < $(BUILD)/6_final.odb | cut -d' ' -f1)
+	$(VIEW_JUDGED) $(VIEW_JUDGED_BUILD)/6_final.odb $$(sha256sum < $(BUILD)/6_final.odb | cut -d' ' -f1)
 	test -s $(VIEW_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_$*).spef
 	cp $(VIEW_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_$*).spef $@
 

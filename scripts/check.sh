@@ -45,15 +45,19 @@ step() {
 
 # signoff exits 0 on PASS, OPEN and PARTIAL, 1 on FAIL, 2 on ERROR
 signoff_only() {
-  local out=$1
-  shift
-  signoff run signoff/naxos_umb.toml -j "$threads" --out "$out" "$@"
+  local config=$1
+  local out=$2
+  shift 2
+  signoff run "$config" -j "$threads" --out "$out" "$@"
 }
 
-# Function
+# Function of release 1.1, whose sources are release 1.0's with the
+# ECO's patch
 step lock       signoff lock
-step function   signoff_only build/signoff/check_function --only lock,design,bench,coverage,mutants
-step xcheck     scripts/xcheck.sh
+step eco_sources make eco-sources
+step function   signoff_only signoff/naxos_umb_eco.toml build/signoff/check_function \
+                --only lock,design,bench,coverage,mutants
+step xcheck     env XCHECK_SOURCES=build/eco/src scripts/xcheck.sh
 step xcheck_bad scripts/xcheck.sh --self-test
 
 # Flow through global placement
@@ -62,9 +66,10 @@ step floorplan  make check-floorplan
 step floorplan_bad make check-floorplan-bad
 step scan_enable_bad make check-scan-enable-bad
 step supply_bad make check-supply-bad
-step early      signoff_only build/signoff/check_early --early build/flow/3_place.odb
+step early      signoff_only signoff/naxos_umb.toml build/signoff/check_early --early build/flow/3_place.odb
 step physical_bad make physical-report-bad REPORT_DB=build/flow/3_place.odb BAD_DB=build/flow/3_place.odb
 step shift_ir_bad make shift-ir-bad BAD_DB=build/flow/3_place.odb
+step current_density_bad make current-density-bad EM_DB=build/flow/3_place.odb
 step gds_bad    make check-gds-bad
 step results_bad make results-bad
 step pad_list_bad make pad-list-bad PAD_DB=build/flow/3_place.odb

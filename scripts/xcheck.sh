@@ -26,7 +26,8 @@ if [ "${1:-}" = "--self-test" ]; then
   design=(tests/cases/xcheck_unknown_output.sv)
 else
   name=design
-  design=(rtl/naxos_pkg.sv $(ls rtl/*.sv | grep -v naxos_pkg.sv))
+  sources=${XCHECK_SOURCES:-.}
+  design=("$sources/rtl/naxos_pkg.sv" $(ls "$sources"/rtl/*.sv | grep -v naxos_pkg.sv))
 fi
 
 if ! iverilog -g2012 -gno-specify -gsupported-assertions -DFUNCTIONAL -o "$out/$name.vvp" -s xcheck_tb \

@@ -1,0 +1,426 @@
+# ------------------------------------------------------------------
+# functional.tcl    Netlist change, revision ties and spare cells
+# ------------------------------------------------------------------
+
+source flow/backend.tcl
+source eco/free_sites.tcl
+set_thread_count $threads
+set input   $::env(INPUT)
+set patch   $::env(PATCH)
+set output  $::env(OUTPUT)
+set reports $::env(REPORTS)
+set reach   $::env(SPARE_REACH)
+file mkdir $reports
+
+read_views slow $input
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------
+# State of the released layout
+# ------------------------------------------------------------------
+
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+set pins_before [net_pins]
+set released {}
+foreach inst [$block getInsts] {
+  dict set released [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+
+# The global router follows the edits, so that changed and new nets get
+# guides from their new pins. Guides drawn over a net's pin box alone
+# left the first trial's ECO route at 78 to 109 Metal4 violations after
+# twelve iterations.
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $signal_layers
+foreach {layer adjustment} {Metal2 0.35 Metal3 0.25 Metal4 0.1 Metal5 0.1} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental -allow_congestion
+
+# ------------------------------------------------------------------
+# Netlist change
+# ------------------------------------------------------------------
+# Each record of the patch names a cell to add, a net to add, a pin of
+# a new cell, or a pin of a released cell that moves to another net.
+# A signal of the released layout is named by the pin that drives it.
+
+set tie_count 0
+proc signal {kind args} {
+  global block db tie_count
+  switch -- $kind {
+    net {
+      set net [$block findNet [lindex $args 0]]
+    }
+    pin {
+      lassign $args name pin
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "functional: no cell $name in the released layout"
+      }
+      set iterm [$inst findITerm $pin]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block eco_open_[incr tie_count]]
+        $iterm connect $net
+      }
+    }
+    port {
+      set net [[$block findBTerm [lindex $args 0]] getNet]
+    }
+    const {
+      set value [lindex $args 0]
+      set master [$db findMaster [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]]
+      set index [incr tie_count]
+      set inst [odb::dbInst_create $block $master eco_tie_$index]
+      set net [odb::dbNet_create $block eco_tie_net_$index]
+      [$inst findITerm [expr {$value ? "L_HI" : "L_LO"}]] connect $net
+    }
+    default {
+      error "functional: unknown signal kind $kind"
+    }
+  }
+  if {$net eq "NULL"} {
+    error "functional: no net for $kind $args"
+  }
+  return $net
+}
+
+set added {}
+set moved {}
+set freed {}
+set file [open $patch]
+while {[gets $file line] >= 0} {
+  set record [lassign $line kind]
+  switch -- $kind {
+    cell {
+      lassign $record name master_name
+      set master [$db findMaster $master_name]
+      if {$master eq "NULL"} {
+        error "functional: no master $master_name"
+      }
+      odb::dbInst_create $block $master $name
+      lappend added $name
+    }
+    net {
+      odb::dbNet_create $block [lindex $record 0]
+    }
+    pin {
+      lassign $record name pin net_name
+      [[$block findInst $name] findITerm $pin] connect [$block findNet $net_name]
+    }
+    input {
+      set record [lassign $record name pin]
+      [[$block findInst $name] findITerm $pin] connect [signal {*}$record]
+    }
+    root {
+      set record [lassign $record where]
+      if {$where ne "pin"} {
+        error "functional: the patch changes port [lindex $record 0], which the stage does not handle"
+      }
+      set record [lassign $record name pin]
+      set iterm [[$block findInst $name] findITerm $pin]
+      if {[$iterm getNet] ne "NULL"} {
+        lappend freed [[$iterm getNet] getName]
+      }
+      $iterm disconnect
+      $iterm connect [signal {*}$record]
+      lappend moved $name/$pin
+    }
+    default {
+      error "functional: cannot read patch line '$line'"
+    }
+  }
+}
+close $file
+foreach inst [$block getInsts] {
+  if {[string match eco_tie_* [$inst getName]]} {
+    lappend added [$inst getName]
+  }
+}
+puts "functional: [llength $added] cells added, [llength $moved] pins moved"
+
+# ------------------------------------------------------------------
+# Dead logic
+# ------------------------------------------------------------------
+# The cells that drove a moved pin are checked, and a logic cell whose
+# outputs load nothing is taken out, then the drivers of its inputs in
+# turn. Antenna diodes on a net that loses its driver go with it.
+# Registers, clock gates, macros, pads and new cells stay, and so do
+# the tree's dummy loads, whose outputs never had a net.
+
+set kept_masters {
+  sg13g2_*df* sg13g2_dlh* sg13g2_dll* sg13g2_*lgcp* sg13g2_sighold sg13g2_antennanp
+  sg13g2_fill* sg13g2_decap* sg13g2_IOPad* RM_IHPSG13* bondpad* sg13g2_Corner sg13g2_Filler*
+}
+proc sweepable {inst} {
+  global kept_masters added
+  set master [[$inst getMaster] getName]
+  foreach pattern $kept_masters {
+    if {[string match $pattern $master]} {
+      return 0
+    }
+  }
+  return [expr {[lsearch -exact $added [$inst getName]] < 0}]
+}
+
+# Clock pins count as loads: a tree buffer is never dead logic.
+proc loads {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] in {INPUT INOUT} && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      incr count
+    }
+  }
+  return $count
+}
+# Cells are held by name, since a destroyed cell's handle is no longer
+# valid.
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
+set removed {}
+set check {}
+foreach net $freed {
+  if {[$block findNet $net] ne "NULL"} {
+    lappend check [driver [$block findNet $net]]
+  }
+}
+while {[llength $check]} {
+  set check [lassign $check name]
+  if {$name eq ""} continue
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![sweepable $inst]} continue
+  set outputs {}
+  set inputs {}
+  set dead 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {[$iterm getIoType] ne "OUTPUT"} {
+      if {$net ne "NULL"} {
+        lappend inputs [$net getName]
+      }
+      continue
+    }
+    if {$net ne "NULL" && [loads $net]} {
+      set dead 0
+    }
+    lappend outputs $net
+  }
+  if {!$dead} continue
+  lappend removed [$inst getName]
+  odb::dbInst_destroy $inst
+  foreach net $outputs {
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      lappend removed [[$iterm getInst] getName]
+      odb::dbInst_destroy [$iterm getInst]
+    }
+    odb::dbNet_destroy $net
+  }
+  foreach name $inputs {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      lappend check [driver $net]
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+    odb::dbNet_destroy $net
+  }
+}
+puts "functional: [llength $removed] cells removed"
+
+# ------------------------------------------------------------------
+# Places of the new logic
+# ------------------------------------------------------------------
+# Each new cell starts at the mean of the placed pins it connects to,
+# three rounds so that chains of new cells follow their ends, and is
+# then legalized among the released cells, which stay locked.
+
+proc pin_mean {inst placed} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst || ![dict exists $placed [$neighbour getName]]} continue
+      set box [$neighbour getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    }
+  }
+  if {!$count} {
+    return {}
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+set logic {}
+set ties {}
+foreach name $added {
+  if {[string match *u_revision* $name]} {
+    lappend ties [$block findInst $name]
+  } else {
+    lappend logic [$block findInst $name]
+  }
+}
+set placed $released
+for {set round 0} {$round < 3} {incr round} {
+  foreach inst $logic {
+    set point [pin_mean $inst $placed]
+    if {[llength $point]} {
+      $inst setLocation {*}$point
+      $inst setPlacementStatus PLACED
+      dict set placed [$inst getName] 1
+    }
+  }
+}
+foreach inst $logic {
+  if {![dict exists $placed [$inst getName]]} {
+    error "functional: new cell [$inst getName] connects to nothing placed"
+  }
+}
+
+# The tie pairs are placed on their own afterwards.
+proc legalize_new_cells {} {
+  global released ties
+  foreach inst $ties {
+    $inst setPlacementStatus NONE
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $released [$inst getName]] && ![$inst isFixed]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+legalize_new_cells
+foreach inst $ties {
+  $inst setPlacementStatus NONE
+}
+
+# ------------------------------------------------------------------
+# Revision tie pairs
+# ------------------------------------------------------------------
+# The two cells of a bit stand side by side in one row, at the free
+# gap nearest the bit's loads.
+
+free_sites_build
+set revision_report [open $reports/revision_ties.txt w]
+puts $revision_report [format "%-4s %-6s %12s %12s  %s" bit value x_um y_um cells]
+for {set bit 0} {$bit < 8} {incr bit} {
+  set high [$block findInst "u_registers.u_revision.g_bit\\\[$bit\\\].u_high"]
+  set low  [$block findInst "u_registers.u_revision.g_bit\\\[$bit\\\].u_low"]
+  if {$high eq "NULL" || $low eq "NULL"} {
+    error "functional: revision bit $bit lacks its tie pair"
+  }
+  set value [expr {[[$high findITerm L_HI] getNet] ne "NULL"}]
+  set driver [expr {$value ? $high : $low}]
+  set net [[$driver findITerm [expr {$value ? "L_HI" : "L_LO"}]] getNet]
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $driver} continue
+    set box [[$iterm getInst] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr count
+  }
+  set width [expr {[[$high getMaster] getWidth] + [[$low getMaster] getWidth]}]
+  lassign [free_sites_take [expr {$sum_x / $count}] [expr {$sum_y / $count}] $width] x y orient
+  $high setOrient $orient
+  $high setLocation $x $y
+  $high setPlacementStatus PLACED
+  $low setOrient $orient
+  $low setLocation [expr {$x + [[$high getMaster] getWidth]}] $y
+  $low setPlacementStatus PLACED
+  puts $revision_report [format "%-4d %-6d %12.2f %12.2f  %s %s" $bit $value \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$high getName] [$low getName]]
+}
+close $revision_report
+
+# ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+
+source eco/spares.tcl
+
+check_placement -verbose
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/functional_congestion.rpt
+
+# ------------------------------------------------------------------
+# Changed nets and record
+# ------------------------------------------------------------------
+
+set pins_after [net_pins]
+set changed {}
+dict for {name names} $pins_after {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $names} {
+    lappend changed $name
+  }
+}
+set file [open [file rootname $output].nets w]
+puts $file [join [lsort $changed] "\n"]
+close $file
+
+set file [open $reports/functional.txt w]
+puts $file "cells added: [llength $added]"
+puts $file "pins moved: [llength $moved]"
+puts $file "cells removed: [llength $removed]"
+puts $file "nets changed: [llength $changed]"
+puts $file ""
+puts $file "moved:"
+foreach name $moved {
+  puts $file "  $name"
+}
+puts $file "added:"
+foreach name $added {
+  set inst [$block findInst $name]
+  puts $file [format "  %-44s %-18s %10.2f %10.2f" $name [[$inst getMaster] getName] \
+    {*}[lmap value [$inst getLocation] {expr {double($value) / $dbu}}]]
+}
+puts $file "removed:"
+foreach name $removed {
+  puts $file "  $name [dict get $released $name]"
+}
+close $file
+puts "functional: [llength $changed] nets to route"
+
+write_db $output
