@@ -178,6 +178,14 @@ The flush and the clearing of both toggles happen when the downstream status sta
 succeeds and before the host is given its own status stage, so the host's next data packet
 always meets matching toggles on both sides.
 
+A descriptor of a flushed context can still be queued or on the downstream bus, for
+example an IN fetch that the device keeps NAKing, and it carries the toggle from before
+the flush. An IN data packet for such a descriptor gets no handshake, and the descriptor
+completes as flushed. The device then keeps the packet and the DATA0 toggle that the
+request gave it, and the context's next fetch takes the packet. In release 1.0 the dock
+acknowledged that packet and dropped it, so one packet was lost and the toggles no longer
+matched (R16).
+
 A control read fetches its data into the reserved IN buffer and ACKs the device at once.
 The data stays there until the host's status stage completes or a new SETUP arrives.
 
@@ -186,12 +194,13 @@ Bulk and interrupt IN
 
 A bulk or interrupt IN is NAKed to the host until data of that endpoint has been fetched
 downstream. The NAK marks the endpoint as wanted, and the next IN of the host gets the
-data. The fetch goes into the reserved IN buffer, so OUT data can never block the IN
-transfer that would free it (R7).
+data. The fetch goes into a free payload buffer and is acknowledged downstream at once.
+When no payload buffer is free it goes into the reserved IN buffer instead, so OUT data
+can never block the IN transfer that would free it (R7).
 
-The fetch is not acknowledged downstream. The device keeps the packet and its toggle, so
-the copy in the reserved buffer can be dropped without loss. The reserved buffer moves
-through these states.
+A fetch into the reserved buffer is not acknowledged downstream. The device keeps the
+packet and its toggle, so the copy in the reserved buffer can be dropped without loss. The
+reserved buffer moves through these states.
 
 ==========  ====================================================  ======================
 State       Meaning                                               Left by
@@ -823,6 +832,19 @@ An SRAM's supply pins run north to south on Metal4, and the Metal5 stripes join 
 TopMetal1. Metal5 is the only routing layer over an SRAM, so the stripes there are kept
 15 um apart. At 6 um apart they left global routing no capacity over the SRAMs.
 
+Fill and decap
+--------------
+
+The free sites of the core hold fill cells. The kit's decap cells (sg13g2_decap_8 and
+sg13g2_decap_4) were taken to break rule M1.b, and a trial shows otherwise. With decaps in
+80% of the free sites of release 1.0's routed layout (0.84 mm2), the kit's DRC deck found
+no item in its Metal1, Cont, Activ, GatPoly, NWell, pSD and latch-up rules over the whole
+die, and no item in the whole deck with its extra rules in five 200 um windows of the core,
+as in the layout without decaps (run record "Decap cells in the free sites of the release
+1.0 layout"). Decap cells placed after routing are therefore allowed where the placer puts
+them. Release 1.1 still fills with fill cells alone, because the whole deck has not been
+run on a decap-filled layout of the whole die.
+
 IR budget
 ---------
 
@@ -831,6 +853,68 @@ linear in current, so this is 1.6% at the workload's own load (19.2 mV at 1.20 V
 is one level, so the whole budget belongs to the core grid. The functional load is the
 workload's measured window with all three ports streaming (R5). The shift load is the
 activity of section 9.2.
+
+Revisions
+=========
+
+Revision code
+-------------
+
+Release 1.1 adds the read-only ``REVISION`` register at 0x06 (interface specification,
+section "REVISION"). Its eight bits come from eight pairs of tie cells, a tie-high and a
+tie-low side by side, of which the bit's net reaches one. Synthesis keeps both cells of every
+pair and cannot see their values, so the read multiplexer keeps a gate for each bit and a
+later metal-only revision can move a bit's wire to the other cell of its pair. Release 1.1
+reads 0x10 (base layer revision 1, metal revision 0).
+
+Spare cells
+-----------
+
+Clusters of spare cells stand over the core for metal-only changes. A cluster holds the
+cells that such fixes usually need, with every input tied low by a tie cell (at most eight
+inputs a tie cell, the Liberty fanout limit) and every output open.
+
+==================  =====  ==============================================
+Cell                Count  Use
+==================  =====  ==============================================
+sg13g2_inv_2        4      inversion, a changed polarity
+sg13g2_nand2_2      3      a new condition
+sg13g2_nor2_2       3      a new condition
+sg13g2_a21o_2       1      AND-OR, a condition with an override
+sg13g2_a21oi_2      2      AND-OR-invert
+sg13g2_o21ai_1      2      OR-AND-invert
+sg13g2_mux2_2       2      a select between two sources
+sg13g2_buf_2        2      a new long net
+sg13g2_buf_4        1      a new long net with several loads
+sg13g2_sdfrbpq_1    2      a missing register stage, with scan and reset
+sg13g2_tielo        7      input ties
+==================  =====  ==============================================
+
+The cluster pitch follows from the reach of the weakest spare output, the wire length that
+it drives within the flow's slew target without a repeater. The target is half of the
+Liberty transition limit at the slow corner (1.254 ns), the load is the wire at the
+calibrated estimate of 0.225 fF/um (the platform's 0.173 fF/um times 1.3, as the global
+route repair uses) and one input of the same cell, and the input slew is 0.5 ns. The
+sg13g2_o21ai_1 output reaches 351 um and every other spare output at least 838 um.
+Clusters are placed on a grid of at most 351 um, so that no place in the core is more than
+one pitch (Manhattan) from a grid point. A grid point inside an SRAM or its halo gets no
+cluster, and a logic cell that is then beyond the reach of every cluster gets one of its
+own beside it. The amount follows from the pitch and the cluster's cells, about 1% of the
+standard-cell area. The integration notes list every cluster with its place.
+
+ECO procedure
+-------------
+
+A change after release is made on the released layout. Release 1.0's final database is
+rebuilt by its own stages, which stay as they are. The new RTL is the release's RTL with
+the patch in ``eco/``, and is synthesized by the same script. The layout's netlist and the
+new netlist are compared by the value of every register, macro and pad input over 4,096
+random assignments of the register outputs, with ``test_mode`` and ``scan_en`` held at 0.
+Each input whose value differs gets the new netlist's fan-in cone, in which every signal
+that the layout already has is taken from the layout. The cells that drove only the old
+inputs are removed. New cells go into free sites among the locked released cells, the
+changed nets are routed with every other wire kept, and the release's ECO sessions (port
+balance, hold and setup on the extracted layout) run again.
 
 Protocol models
 ===============
