@@ -314,7 +314,10 @@ R13    ULPI port setup and hold in every mode and corner (sign-off,        pass
 R14    first synthesis and the utilization check                           pass
 R15    bench ``control``: PING, NYET, STALL                                pass
 R16    bench ``control``: CLEAR_FEATURE and SET_CONFIGURATION              pass
-       SET_INTERFACE clears only the contexts of its interface             no test
+       SET_INTERFACE clears only the contexts of its interface, and the    fail (release
+       IN of a context flushed with a fetch still downstream gets its      1.0 RTL)
+       packet (bench ``control``, release 1.1)
+       the same, after the release 1.1 fix (no handshake for such an IN)   pass
 R17    bench ``echo``: cancelled IN read followed by another endpoint      pass
 R18    bench ``periodic``: transactions per endpoint a microframe          pass
 R19    bench: no drive while ``dir`` is high, checked at every edge        pass
