@@ -428,6 +428,16 @@ def cones_equal(layout, old_bit, new, new_bit, seconds):
     return answer == "unsat", answer
 
 
+def constant_equal(netlist, bit, value, seconds):
+    lines = []
+    name = smt_cone(netlist, bit, "new", lines, set())
+    lines.append(f"(assert (not (= {name} {'true' if value else 'false'})))")
+    lines.append("(check-sat)")
+    result = subprocess.run(["z3", "-smt2", "-in", f"-T:{seconds}"], input="\n".join(lines) + "\n",
+                            capture_output=True, text=True)
+    return result.stdout.strip().endswith("unsat")
+
+
 def gate_groups(netlist):
     # Registers behind each clock gate, by name
     gates = {}
@@ -596,25 +606,41 @@ def main():
             continue
         cell = driver[0]
         rank = 0 if cell == "port" or layout.is_leaf_cell(cell) else 1 if cell.startswith("_") else 2
-        if value not in by_value or rank < by_value[value][0]:
-            by_value[value] = (rank, driver)
+        by_value.setdefault(value, []).append((rank, driver, bit))
+    for candidates in by_value.values():
+        candidates.sort(key=lambda candidate: candidate[0])
 
     records = []
+    reuse_checks = []
     made = {}
     counter = {"cell": 0, "net": 0}
     new_cells = set()
 
+    resolved = {}
+
     def reference(bit):
+        if bit not in resolved:
+            resolved[bit] = resolve(bit)
+        return resolved[bit]
+
+    def resolve(bit):
         if bit in ("0", "1"):
             return ("const", bit)
         value = new.signature(bit)
-        if value in (0, MASK):
+        if value in (0, MASK) and constant_equal(new, bit, value == MASK, 60):
             return ("const", "1" if value else "0")
-        if value in by_value:
-            driver = by_value[value][1]
-            if driver[0] == "port":
-                return ("port", driver[1])
-            return ("pin", odb_name(driver[0]), driver[1])
+        # A layout signal of the same values serves once z3 proves it
+        # equal, since random values miss rare conditions
+        for rank, driver, layout_bit in by_value.get(value, [])[:4]:
+            if rank == 0 and driver == new.drivers.get(bit):
+                equal = True
+            else:
+                equal, answer = cones_equal(layout, layout_bit, new, bit, 60)
+                reuse_checks.append(answer)
+            if equal:
+                if driver[0] == "port":
+                    return ("port", driver[1])
+                return ("pin", odb_name(driver[0]), driver[1])
         if bit in made:
             return ("net", made[bit])
         driver = new.drivers.get(bit)
@@ -668,6 +694,8 @@ def main():
     cell_count = sum(1 for record in records if record[0] == "cell")
     for line in proofs:
         print(line)
+    print(f"layout signals checked for reuse by z3: {len(reuse_checks)}, "
+          f"{reuse_checks.count('unsat')} equal, {len(reuse_checks) - reuse_checks.count('unsat')} not")
     print(f"roots changed: {len(changed)}")
     for key in changed:
         print(f"  {key[0]}/{key[1]}")
