@@ -832,6 +832,29 @@ An SRAM's supply pins run north to south on Metal4, and the Metal5 stripes join 
 TopMetal1. Metal5 is the only routing layer over an SRAM, so the stripes there are kept
 15 um apart. At 6 um apart they left global routing no capacity over the SRAMs.
 
+Current density
+---------------
+
+Every segment of the VDD and VSS grid carries at most the average current density that
+the technology LEF gives for its layer (DCCURRENTDENSITY AVERAGE), at 1.25 times the
+heaviest load of each mode as for static drop. The limits are these.
+
+==========================  ==========================  ==========================
+Layer                       Limit                       Unit
+==========================  ==========================  ==========================
+Metal1                      1                           mA per um of width
+Metal2 to Metal5            2                           mA per um of width
+TopMetal1, TopMetal2        15, 16                      mA per um of width
+Via1 to Via4                0.4                         mA per cut
+TopVia1, TopVia2            1.4, 10                     mA per cut
+==========================  ==========================  ==========================
+
+The cut limits are read per cut. They grow with the cut's size (0.19, 0.42 and 0.9 um for
+Via1, TopVia1 and TopVia2), as a limit per cut does. The own check ``make
+current-density`` takes the segment currents of sign-off's static drop run (the workload,
+scaled to 1.25 times) and of the shift IR script, finds the strap, rail, pin or via array
+under each segment in the final database, and divides by its width or cut count.
+
 Fill and decap
 --------------
 

@@ -166,15 +166,16 @@ diff -ruN a/rtl/usb_host.sv b/rtl/usb_host.sv
  
    // payload stores
    output logic [1:0]             payload_request,
-@@ -396,6 +397,7 @@
+@@ -396,6 +397,8 @@
    logic [2:0]  pending_status;
  
    logic        flushing;
++  logic [63:0] host_discard;
 +  logic        discarding;
    logic        is_isochronous;
    logic        is_confirm;
    logic        is_fetch;
-@@ -407,6 +409,12 @@
+@@ -407,6 +410,13 @@
    assign is_fetch       = (kind == KIND_IN) & (active.buffer[3:1] == 3'(IN_FETCH_BUFFER >> 1)) & ~is_confirm & ~is_isochronous;
    assign write_inhibit  = is_confirm | flushing;
  
@@ -182,12 +183,13 @@ diff -ruN a/rtl/usb_host.sv b/rtl/usb_host.sv
 +  // downstream gets no handshake, so the device keeps the packet and its
 +  // toggle. An ACK there would lose the packet, because the context drops
 +  // the data and the descriptor's toggle is older than the flush.
-+  assign discarding     = (kind == KIND_IN) & ~is_confirm & context_discard[active_host][active.context_index];
++  assign host_discard   = active_host ? context_discard[1] : context_discard[0];
++  assign discarding     = (kind == KIND_IN) & ~is_confirm & host_discard[active.context_index];
 +
    // End-of-microframe guard and expiry of the head entry. They are taken
    // from the entry that slot 0 holds after this cycle, so the next entry
    // is loaded in the cycle in which the finished one leaves.
-@@ -794,7 +802,7 @@
+@@ -794,7 +804,7 @@
    logic device_waits;
  
    assign device_waits = (kind == KIND_IN) & ~is_isochronous & ~got_refusal
@@ -196,7 +198,7 @@ diff -ruN a/rtl/usb_host.sv b/rtl/usb_host.sv
  
    always_ff @(posedge core_clk or negedge core_rst_n) begin
      if (!core_rst_n) begin
-@@ -1100,7 +1108,7 @@
+@@ -1100,7 +1110,7 @@
          end
  
          ENGINE_EVALUATE: begin
