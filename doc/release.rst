@@ -1,17 +1,24 @@
 =========================
-Naxos-UMB Release 1.0
+Naxos-UMB Releases
 =========================
 
 .. sectnum::
 
-Contents
-========
+Naxos-UMB is a dual-host USB 2.0 high-speed docking bridge on IHP SG13G2 in a 2,540.16 um
+square die with 68 pads. Each release is built by ``make signoff`` from one clean checkout
+of its commit, which runs the flow to the sealed, filled GDS, the sign-off command, the
+project's own checks, the hand-off views and the result tables.
 
-Release 1.0 is the hand-off of the Naxos-UMB chip, a dual-host USB 2.0 high-speed docking
-bridge on IHP SG13G2 in a 2,540.16 um square die with 68 pads. It is built by ``make
-signoff`` from one clean checkout, which runs the flow to the sealed, filled GDS, the
-sign-off command, the project's own checks, the hand-off views and the result tables. The
-release holds the files below, all from that one run.
+Release 1.0
+===========
+
+Contents
+--------
+
+Release 1.0 is the first hand-off. It is rebuilt by ``git checkout 15a4f13 && make signoff
+CPUS=0-9 THREADS=10 OWN_CPUS=10-11`` in a clean checkout with an empty build folder, at
+whose thread counts its figures repeat. The release holds the files below, all from that
+one run.
 
 ==========================  ==============================================================
 Item                        Content
@@ -26,7 +33,7 @@ Integration notes           pads, board, clocks, reset, test procedures and open
 ==========================  ==============================================================
 
 Run
-===
+---
 
 The release run's figures are entered here from its sign-off report and the result tables.
 Each row names the target of the specification that it answers.
@@ -52,7 +59,7 @@ Die area                            6,452,413 um2 at most 6,452,413 um2
 ==================================  ====================  ================================
 
 Known limits
-============
+------------
 
 Every sign-off check and every own check passed in the release run except one item. The
 routing check counts the 50 signal ports' bond pad openings on TopMetal2 as signal wires
