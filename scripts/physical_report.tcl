@@ -154,10 +154,31 @@ proc area_of {inst} {
 }
 
 # Repair may size a scan twin up, so every scan flop master counts
+# A spare flop, whose clock is tied low and whose output drives nothing,
+# waits for a metal-only change and belongs to no chain.
+proc spare_flop {inst} {
+  set clock [[$inst findITerm CLK] getNet]
+  if {$clock eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$clock getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_tielo"} {
+      set output [[$inst findITerm Q] getNet]
+      return [expr {$output eq "NULL" || [llength [$output getITerms]] == 1}]
+    }
+  }
+  return 0
+}
+
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-    dict set scan_flops [$inst getName] 1
+    if {[spare_flop $inst]} {
+      incr spare_flops
+    } else {
+      dict set scan_flops [$inst getName] 1
+    }
   }
 }
 
@@ -228,7 +249,7 @@ if {$unchained} {
   lappend faults "$unchained scan flops in no chain"
 }
 verdict "chain file" [expr {![llength $faults]}] \
-  [expr {[llength $faults] ? "[llength $faults] faults: [join [lrange $faults 0 4] {; }]" : "[dict size $chains] chains, [dict size $seen] of [dict size $scan_flops] scan flops"}]
+  [expr {[llength $faults] ? "[llength $faults] faults: [join [lrange $faults 0 4] {; }]" : "[dict size $chains] chains, [dict size $seen] of [dict size $scan_flops] scan flops, $spare_flops spare flops aside"}]
 
 # Each flop's scan data must come from the flop before it, through
 # buffers at most, and the first one's from its scan-in pad.
