@@ -180,11 +180,13 @@ always meets matching toggles on both sides.
 
 A descriptor of a flushed context can still be queued or on the downstream bus, for
 example an IN fetch that the device keeps NAKing, and it carries the toggle from before
-the flush. An IN data packet for such a descriptor gets no handshake, and the descriptor
-completes as flushed. The device then keeps the packet and the DATA0 toggle that the
-request gave it, and the context's next fetch takes the packet. In release 1.0 the dock
-acknowledged that packet and dropped it, so one packet was lost and the toggles no longer
-matched (R16).
+the flush. While a context of a host is in that state, every IN data packet of that host
+gets no handshake, and its descriptor completes as flushed. The device then keeps the
+packet and its toggle, and the context's next fetch takes the packet. Another context's
+IN in that window is fetched again in the same way, which costs bus time but loses no
+data. The window ends when the flushed context's descriptor completes. In release 1.0 the
+dock acknowledged the packet and dropped it, so one packet was lost and the toggles no
+longer matched (R16).
 
 A control read fetches its data into the reserved IN buffer and ACKs the device at once.
 The data stays there until the host's status stage completes or a new SETUP arrives.

@@ -400,6 +400,16 @@ set file [open [file rootname $output].nets w]
 puts $file [join [lsort $changed] "\n"]
 close $file
 
+# Setup at slow on the placement estimate, a first look at the new
+# paths before they are routed and extracted
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+estimate_parasitics -placement
+report_worst_slack -max -digits 3 > $reports/functional_timing.txt
+report_tns -digits 3 >> $reports/functional_timing.txt
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -digits 3 \
+  >> $reports/functional_timing.txt
+
 set file [open $reports/functional.txt w]
 puts $file "cells added: [llength $added]"
 puts $file "pins moved: [llength $moved]"

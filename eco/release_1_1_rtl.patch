@@ -19,16 +19,24 @@ diff -ruN a/rtl/endpoint_table.sv b/rtl/endpoint_table.sv
 -  output logic [EP_CONTEXTS-1:0][1:0] context_transactions
 +  output logic [EP_CONTEXTS-1:0][1:0] context_transactions,
 +
-+  // contexts flushed with a descriptor still downstream
-+  output logic [EP_CONTEXTS-1:0]      context_discard
++  // a context flushed with a descriptor still downstream
++  output logic                        discarding
  );
  
    localparam int N          = EP_CONTEXTS;
-@@ -277,6 +280,8 @@
+@@ -272,11 +275,16 @@
+ 
+   logic         setup_busy;
+   logic [N-1:0] want;
++  logic [N-1:0] discard_bits;
++
++  assign discarding = |discard_bits;
+ 
+   for (genvar c = 0; c < N; c++) begin : g_want
      logic fetch_room;
      logic pool_room;
  
-+    assign context_discard[c] = contexts[c].discard;
++    assign discard_bits[c] = contexts[c].discard;
 +
      assign pool_room  = contexts[c].wide ? free_pair_valid : free_single_valid;
      assign fetch_room = free_fetch_valid | pool_room;
@@ -36,46 +44,35 @@ diff -ruN a/rtl/endpoint_table.sv b/rtl/endpoint_table.sv
 diff -ruN a/rtl/naxos_umb.sv b/rtl/naxos_umb.sv
 --- a/rtl/naxos_umb.sv
 +++ b/rtl/naxos_umb.sv
-@@ -628,6 +628,8 @@
+@@ -628,6 +628,7 @@
    logic [1:0]              context_done;
    logic [1:0][31:0]        context_rdata;
    logic [1:0][EP_CONTEXTS-1:0][1:0] context_transactions;
-+  logic [1:0][EP_CONTEXTS-1:0]      context_discard;
-+  logic [1:0][63:0]                 host_context_discard;
++  logic [1:0]                       host_discarding;
    logic [1:0]              context_miss;
    logic [1:0]              periodic_refused;
    logic [1:0]              transaction_error;
-@@ -794,6 +796,7 @@
+@@ -794,6 +795,7 @@
      .config_done          (context_done[0]),
      .config_rdata         (context_rdata[0]),
      .context_transactions (context_transactions[0]),
-+    .context_discard      (context_discard[0]),
++    .discarding           (host_discarding[0]),
      .context_miss         (context_miss[0]),
      .periodic_refused     (periodic_refused[0]),
      .setup_select         (setup_select[0])
-@@ -1024,6 +1027,7 @@
+@@ -1024,6 +1026,7 @@
      .config_done          (context_done[1]),
      .config_rdata         (context_rdata[1]),
      .context_transactions (context_transactions[1]),
-+    .context_discard      (context_discard[1]),
++    .discarding           (host_discarding[1]),
      .context_miss         (context_miss[1]),
      .periodic_refused     (periodic_refused[1]),
      .setup_select         (setup_select[1])
-@@ -1160,6 +1164,9 @@
-   logic bus_reset;
-   logic port_reset;
- 
-+  assign host_context_discard[0] = 64'(context_discard[0]);
-+  assign host_context_discard[1] = 64'(context_discard[1]);
-+
-   usb_host u_host (
-     .core_clk            (core_group_clk[3]),
-     .core_rst_n          (down_rst_n),
-@@ -1183,6 +1190,7 @@
+@@ -1183,6 +1186,7 @@
      .periodic_backlog    (periodic_backlog),
      .host_flush          (host_flush),
      .host_idle           (host_idle),
-+    .context_discard     (host_context_discard),
++    .host_discarding     (host_discarding),
      .payload_request     (host_payload_request),
      .payload_write       (host_payload_write),
      .payload_address     (host_payload_address),
@@ -162,34 +159,35 @@ diff -ruN a/rtl/usb_host.sv b/rtl/usb_host.sv
    // host reset sequence
    input  logic [1:0]             host_flush,
    output logic [1:0]             host_idle,
-+  input  logic [1:0][63:0]       context_discard,
++  input  logic [1:0]             host_discarding,
  
    // payload stores
    output logic [1:0]             payload_request,
-@@ -396,6 +397,8 @@
+@@ -396,6 +397,7 @@
    logic [2:0]  pending_status;
  
    logic        flushing;
-+  logic [63:0] host_discard;
 +  logic        discarding;
    logic        is_isochronous;
    logic        is_confirm;
    logic        is_fetch;
-@@ -407,6 +410,13 @@
+@@ -407,6 +409,15 @@
    assign is_fetch       = (kind == KIND_IN) & (active.buffer[3:1] == 3'(IN_FETCH_BUFFER >> 1)) & ~is_confirm & ~is_isochronous;
    assign write_inhibit  = is_confirm | flushing;
  
-+  // An IN of a context that was flushed while its descriptor waited
-+  // downstream gets no handshake, so the device keeps the packet and its
-+  // toggle. An ACK there would lose the packet, because the context drops
-+  // the data and the descriptor's toggle is older than the flush.
-+  assign host_discard   = active_host ? context_discard[1] : context_discard[0];
-+  assign discarding     = (kind == KIND_IN) & ~is_confirm & host_discard[active.context_index];
++  // While a context of the host is flushed with its descriptor still
++  // downstream, an IN of that host gets no handshake, so the device keeps
++  // the packet and its toggle. An ACK there would lose the packet, because
++  // the context drops the data and the descriptor's toggle is older than
++  // the flush. The host's other INs in that window complete as flushed and
++  // are fetched again; one bit a host keeps the context index off this
++  // path, which crosses the die.
++  assign discarding     = (kind == KIND_IN) & ~is_confirm & host_discarding[active_host];
 +
    // End-of-microframe guard and expiry of the head entry. They are taken
    // from the entry that slot 0 holds after this cycle, so the next entry
    // is loaded in the cycle in which the finished one leaves.
-@@ -794,7 +804,7 @@
+@@ -794,7 +805,7 @@
    logic device_waits;
  
    assign device_waits = (kind == KIND_IN) & ~is_isochronous & ~got_refusal
@@ -198,7 +196,7 @@ diff -ruN a/rtl/usb_host.sv b/rtl/usb_host.sv
  
    always_ff @(posedge core_clk or negedge core_rst_n) begin
      if (!core_rst_n) begin
-@@ -1100,7 +1110,7 @@
+@@ -1100,7 +1111,7 @@
          end
  
          ENGINE_EVALUATE: begin
