@@ -2,17 +2,17 @@
 # eco.mk    Release 1.1 as an ECO on release 1.0's layout
 # ------------------------------------------------------------------
 
-ECO       := build/eco
-ECO_SRC   := $(ECO)/src
+ECO           := build/eco
+ECO_SRC       := $(ECO)/src
 ECO_RTL_PATCH := eco/release_1_1_rtl.patch
 ECO_TB_PATCH  := eco/release_1_1_tb.patch
 
 # The flow's stage scripts read and write build/flow from where they
 # run, and in ECO_SRC that is the ECO's own folder.
-ECO_RUN   := cd $(ECO_SRC) &&
+ECO_RUN       := cd $(ECO_SRC) &&
 
-ECO_LIBS   = $(shell echo 'source flow/settings.tcl; puts [corner_libs slow]' | tclsh)
-ECO_YOSYS := TMPDIR=/tmp $(YOSYS) -q
+ECO_LIBS       = $(shell echo 'source flow/settings.tcl; puts [corner_libs slow]' | tclsh)
+ECO_YOSYS     := TMPDIR=/tmp $(YOSYS) -q
 
 .PHONY: eco-sources eco-synth eco-patch eco-functional eco-final eco-gds eco-views spare-list
 
