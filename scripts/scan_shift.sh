@@ -38,7 +38,17 @@ mkdir -p "$work"
 # Report names carry the database's escapes (bist\[0\]_reg), which the
 # netlist writes as escaped identifiers.
 
-sed -n 's/^ *sg13g2_sdf[a-z0-9_]* \+\\\?\([^ ]*\) .*/\1/p' "$netlist" | sort > "$work/netlist_flops.txt"
+# A scan flop whose output has no net is a spare for a metal-only change,
+# with its clock tied low, and belongs to no chain.
+awk -v spares="$work/spare_flops.txt" '
+  /^ *sg13g2_sdf[a-z0-9_]* / { name = $2; sub(/^\\/, "", name); block = ""; open_cell = 1 }
+  open_cell { block = block $0 }
+  open_cell && /;[ \t]*$/ {
+    if (block ~ /\.Q\(/) print name; else print name > spares
+    open_cell = 0
+  }
+' "$netlist" | sort > "$work/netlist_flops.txt"
+touch "$work/spare_flops.txt"
 
 awk -v out="$work/scan_chains.svh" -v names="$work/chain_flops.txt" '
   function problem(text) { print "scan_shift: " FILENAME ":" FNR ": " text; bad = 1 }
@@ -92,7 +102,8 @@ uniq -d "$work/chain_flops_sorted.txt" > "$work/repeated.txt"
 [ -s "$work/missing.txt" ] && fail "$(wc -l < "$work/missing.txt") report flops that the netlist lacks: $(head -10 "$work/missing.txt" | xargs)"
 [ -s "$work/unchained.txt" ] && fail "$(wc -l < "$work/unchained.txt") scan flops on no chain: $(head -10 "$work/unchained.txt" | xargs)"
 [ -s "$work/repeated.txt" ] && fail "$(wc -l < "$work/repeated.txt") flops on two chain positions: $(head -10 "$work/repeated.txt" | xargs)"
-echo "scan_shift: $(wc -l < "$work/netlist_flops.txt") scan flops in $netlist, all on the chains of $chains"
+echo "scan_shift: $(wc -l < "$work/netlist_flops.txt") scan flops in $netlist, all on the chains of $chains;" \
+  "$(wc -l < "$work/spare_flops.txt") spare flops aside"
 
 # ------------------------------------------------------------------
 # Cell models
