@@ -331,6 +331,131 @@ proc legalize_new_cells {} {
   }
 }
 legalize_new_cells
+
+# ------------------------------------------------------------------
+# Fanout and drive of the new logic
+# ------------------------------------------------------------------
+# A layout signal that the new cones reuse gains loads, and a new gate of
+# drive 1 can get a long net. In the second ECO pass nine such drivers
+# ended over the Liberty fanout limit of 8 (up to 13), and one new net
+# over the slew limit at slow (2.885 ns against 2.507). The new loads of
+# a net over the limit move to a buffer beside them, and a new gate on a
+# net longer than the buffer distance of the tree (200 um) is sized up,
+# or buffered where its cell has no larger drive. repair_design cannot
+# do this on the changed nets alone: with the released cells held it
+# stops (RSZ-3006), and free it would resize released cells.
+
+set fanout_limit 8
+set long_net [expr {200 * $dbu}]
+set new_names {}
+foreach name $added {
+  dict set new_names $name 1
+}
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+proc place_at_mean {inst iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  $inst setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+  $inst setPlacementStatus PLACED
+}
+proc net_span {net} {
+  set x0 inf; set y0 inf; set x1 -inf; set y1 -inf
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  return [expr {($x1 - $x0) + ($y1 - $y0)}]
+}
+
+set buffer_master [$db findMaster sg13g2_buf_4]
+set electrical_report [open $reports/functional_electrical.txt w]
+set repair_count 0
+set nets_seen {}
+foreach name $added {
+  set inst [$block findInst $name]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [dict exists $nets_seen [$net getName]]} continue
+    dict set nets_seen [$net getName] 1
+    set loads [input_loads $net]
+    if {[llength $loads] <= $fanout_limit} continue
+    set moved {}
+    foreach load $loads {
+      if {[dict exists $new_names [[$load getInst] getName]]} {
+        lappend moved $load
+      }
+    }
+    if {![llength $moved]} continue
+    set buffer [odb::dbInst_create $block $buffer_master eco_fanout_[incr repair_count]]
+    set buffered [odb::dbNet_create $block eco_fanout_net_$repair_count]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered
+    foreach load $moved {
+      $load disconnect
+      $load connect $buffered
+    }
+    place_at_mean $buffer $moved
+    lappend added [$buffer getName]
+    puts $electrical_report "fanout  [$net getName]: [llength $loads] loads, [llength $moved] new ones to [$buffer getName]"
+  }
+}
+
+foreach name $added {
+  set inst [$block findInst $name]
+  if {![string match eco_cell_* $name]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[net_span $net] <= $long_net} continue
+    set master [[$inst getMaster] getName]
+    set larger {}
+    if {[regexp {^(.*)_([0-9]+)$} $master -> family drive]} {
+      foreach size {2 4} {
+        if {$size > $drive && [$db findMaster ${family}_$size] ne "NULL"} {
+          set larger ${family}_$size
+          break
+        }
+      }
+    }
+    if {$larger ne ""} {
+      $inst swapMaster [$db findMaster $larger]
+      puts $electrical_report "drive   [$net getName]: $master to $larger for [expr {[net_span $net] / $dbu}] um"
+    } else {
+      set loads [input_loads $net]
+      set buffer [odb::dbInst_create $block $buffer_master eco_drive_[incr repair_count]]
+      set buffered [odb::dbNet_create $block eco_drive_net_$repair_count]
+      foreach load $loads {
+        $load disconnect
+        $load connect $buffered
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $buffered
+      place_at_mean $buffer [list $iterm]
+      lappend added [$buffer getName]
+      puts $electrical_report "drive   [$net getName]: $master buffered by [$buffer getName] for [expr {[net_span $buffered] / $dbu}] um"
+    }
+  }
+}
+close $electrical_report
+legalize_new_cells
+puts "functional: $repair_count buffers for fanout and drive"
+
 foreach inst $ties {
   $inst setPlacementStatus NONE
 }

@@ -20,7 +20,7 @@ set causes {
   "design repair"         {^(place|fanout|wire|load_slew|max_cap|max_length)[0-9]}
   "timing repair"         {^(rebuffer|split|gate_clone)[0-9]}
   "SRAM output buffers"   {^sram_output_buffer_}
-  "functional change"     {^eco_(cell|tie|open)_}
+  "functional change"     {^eco_(cell|tie|open|fanout|drive)_}
   "revision ties"         {^u_registers\.u_revision\.}
   "spare cells"           {^spare_}
 }
