@@ -76,3 +76,48 @@ The bench gained three checks after the release commit (46c93fc, 3648e67, aa0476
 mutants that survived in the release run. CI judges them on the RTL, and sign-off's
 gate-level check with them passed 22 of 22 items on the release run's synthesized and
 final netlists (a run of that check alone).
+
+Release 1.1
+===========
+
+Contents
+--------
+
+Release 1.1 is the first change after hand-off, made as an ECO on release 1.0's layout. It
+adds the read-only ``REVISION`` register (0x06, reads 0x00000010), 34 clusters of spare
+cells for metal-only changes, and the fix of R16: while a context that a SET_INTERFACE,
+SET_CONFIGURATION or CLEAR_FEATURE flushed still has its fetch downstream, an IN of that
+host gets no handshake, so the device keeps the packet. ``make signoff`` builds it from a
+clean checkout: release 1.0's stages rebuild release 1.0's final database, whose RTL,
+scripts and constraints are unchanged, and the ECO stages in build/eco change it.
+
+Release 1.1 is not released yet. No whole run of ``make signoff`` has given its verdict on
+the RTL of the second form of the R16 fix (commit 8fd72e4), which the release needs.
+
+Passes
+------
+
+The table lists the passes toward release 1.1. The run record "ECO passes toward release 1.1"
+holds their figures.
+
+==================  ===============================  ==========================================
+Pass                Source and build                 Outcome
+==================  ===============================  ==========================================
+First ECO pass      RTL of 2da6e0c; clean clone,     setup -6.062 ns at slow on the extracted
+                    release 1.0 rebuilt by make      layout (-2.045 after the setup session),
+                                                     from the fix's first form; last route
+                                                     stopped at 24 violations
+Second ECO pass     RTL of 8fd72e4; working build    setup and hold met in every mode and
+                                                     corner; electrical, one gate-level item
+                                                     and the routing tool row fail; DRC had
+                                                     not ended
+==================  ===============================  ==========================================
+
+Known limits
+------------
+
+The revision code's flip moves a bit's last Via1 and Metal2 stretch from one tie cell of
+its pair to the other, as the router drew it, so a metal-only revision changes two masks
+there, not one. The fill stays fill cells alone, although the decap trial found the kit's
+decap cells clean after routing, because the whole DRC deck has not been run on a
+decap-filled die.

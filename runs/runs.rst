@@ -96,3 +96,9 @@ The 15a4f13 rows are the twelfth pass, the release run of release 1.0, from one 
 checkout. Its second row is sign-off's recorded run (SIGNOFF OPEN, the routing 'tool:'
 row alone open): setup and hold met in every mode and corner, area the final
 standard-cell area.
+
+Release 1.1's two ECO passes are recorded in runs/2026-12-26_release_1_1.rst. The first
+(RTL of 2da6e0c) read -6.062 ns of setup at slow on the ECO's extracted layout and was
+stopped in its last route at 24 violations. The second (RTL of 8fd72e4, working build) met
+setup (+0.173 ns at slow before sign-off) and hold in every mode and corner; its sign-off
+run failed electrical and one gate-level item, and its DRC had not ended when recorded.

@@ -7,78 +7,105 @@ issued to an external hub through a third ULPI port. A SPI port gives access to 
 registers and runs the memory BIST. The chip is one flat level, `naxos_umb`, with ten
 SRAMs in a 68-pad ring on a 2,540.16 um square die, at 115 MHz.
 
-<img src="runs/routed.png" width="320" alt="naxos_umb, sealed and filled, twelfth pass">
+<img src="runs/routed.png" width="320" alt="naxos_umb, sealed and filled, release 1.0">
 
-The picture is the sealed, filled layout of the twelfth pass, the release run of release
-1.0 at commit 15a4f13, built by `make signoff` from a clean checkout with an empty build
-and recorded in runs/2026-12-26_twelfth_pass.rst. runs/congestion.png is its congestion
-map before detailed routing, and doc/results.rst holds its result tables.
+The picture is release 1.0's sealed, filled layout from its release run (twelfth pass,
+runs/2026-12-26_twelfth_pass.rst). Release 1.1 is an ECO on that layout: a read-only
+`REVISION` register from metal-programmable tie pairs, 34 clusters of spare cells for
+metal-only changes, and the fix of a fault that a new bench check found (R16). Release 1.1
+is not released yet (below); runs/2026-12-26_release_1_1.rst records its passes and
+doc/release.rst lists the releases.
 
-**Release 1.0 (commit 15a4f13): SIGNOFF OPEN.** The release run passes 28 sign-off checks,
-DRC and LVS among them, and every own check. One item is open: the routing check's top
-layer, which counts the bond pad openings of the signal ports as wires above Metal5
-('tool:' row, below). That item is **not signed off by the command**, so the release is
-not SIGNOFF PASS. `signoff run --release` on the same build gave SIGNOFF FAIL for the
-same item alone (29 passed; failed: routing), since nothing may be open under the release
-bars. doc/release.rst lists the release and its limits.
+## Releases
+
+Each release is built by `make signoff` from a clean checkout of its commit with an empty
+build folder. Its figures repeat exactly only at the thread counts of its run, so the
+command lines give them. `build/` may be a link to a folder elsewhere.
+
+| Release | Commit | Build | Verdict | Run |
+|---|---|---|---|---|
+| 1.0 | 15a4f13 | `git checkout 15a4f13 && make signoff CPUS=0-9 THREADS=10 OWN_CPUS=10-11` | SIGNOFF OPEN: routing top layer ('tool:' row) | runs/2026-12-26_twelfth_pass.rst |
+| 1.1 | not released | `make signoff CPUS=0-9 THREADS=10 OWN_CPUS=10-12` at the release commit | second ECO pass: not finished: 30 checks pass; electrical, one gate-level item and the routing tool row fail; DRC had not ended | runs/2026-12-26_release_1_1.rst |
+
+From commit 16dc85e on, `make signoff` builds release 1.1: it first rebuilds release 1.0's
+final database by release 1.0's own stages, whose RTL, scripts and constraints stay as they
+are, then runs the ECO in build/eco and signs off `signoff/naxos_umb_eco.toml`. A clean
+clone's rebuild of that database equalled release 1.0's (the DEF, date aside, and the
+netlist). Release 1.1 is not released: the first ECO pass missed setup at slow, and the
+second, with the R16 fix in the form that met it, was run in the working build and left
+the items below open.
 
 ## Targets
 
-The table gives each target of the requirements against the release run's figures
-(twelfth pass, commit 15a4f13), unless the row names another run.
+The table gives each target of the requirements against release 1.0's release run (twelfth
+pass, commit 15a4f13) and release 1.1's second ECO pass (RTL of 8fd72e4, working build),
+unless a row names another run.
 
-| Target | Required | Measured | Run |
+| Target | Required | Release 1.0 | Release 1.1, second ECO pass |
 |---|---|---|---|
-| Core clock, setup at slow 1.08 V 125 C | 8.695 ns in every mode | met in every mode, worst +0.424 ns in func and mbist (u_store_b.u_bank[2].u_memory.pin_din[28]_reg); outputs in capture +1.204 ns (ulpi_b_data[0]) | sign-off |
-| Hold at every corner | no violation | met in every mode and corner, worst +0.063 ns (shift at fast, u_queue_b.u_descriptors.pin_address[3]_reg) | sign-off |
-| ULPI turnaround release (C3) | data pins at high impedance 9.67 ns after dir at its pin | met in func and mbist, worst +2.321 ns at slow and +5.659 ns at fast | sign-off |
-| Board load (C2) | 8 pF on every signal port, inside the pads' tables | met; every pin inside its capacitance limit | sign-off |
-| Cells | about 50,000 after correction C4 | 49,683 synthesized, 11,066 flops (EP_CONTEXTS = 16) | sign-off |
-| Core utilization | 56% at the start | 55.2% at the floorplan; 63.9% in the final layout, growth by cause in the run record | floorplan check, physical report |
-| Die | square, outline fixed at RTL freeze (at most 6,452,413 um2) | 2,540.16 um square, 6,452,413 um2 | sign-off |
-| Workload throughput (R5, C1) | every port at least 90% of its own USB 2.0 bound | lowest port 94.8% | bench, sign-off |
-| Merger loop | at most 8 core cycles without contention | 4 | bench, sign-off |
-| Payload word wait | at most 7 core cycles | 2 | bench, sign-off |
-| Coverage | 90% of lines and branches | 95.4% of lines, 93.3% of branches; 95.9% and 93.7% with the bench at aa04762 (CI) | sign-off, CI |
-| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20; 29 of 30 and 19 of 20 with the bench at aa04762 (CI) | sign-off, CI |
-| Static IR drop, func | 2% per rail at 1.25 times the workload's load | VDD 0.38%, VSS 0.29% (0.31% and 0.23% at the load) | sign-off ir |
-| Static IR drop, shift | 2% per rail at 1.25 times the load | VDD 0.474%, VSS 0.397% from the chain-shift activity | own script in make signoff |
-| Port skew | port registers within 3% of the period of their mean | met in every mode and corner (usb 0.292 ns of 0.5 in func, core 0.350 ns of 0.6 in capture) | sign-off |
-| Clock slew | 150 ps at the registers | 139 ps at typical | sign-off |
-| Capture arrival by domain (R10) | within 0.3 ns of core | slow: core 3.529, usb 3.582, spi 3.559 ns; typical and fast met | physical report |
-| Shift groups | a quarter of the scan flops each, within 10% | 24.8, 25.8, 26.4, 23.0% of 11,064 | physical report |
-| Hold buffers | under 8% of standard-cell area | 3.38% (2,743 buffers) | physical report |
-| Scan shift and BIST on the final netlist | pass | pass: all eight chains with the capture of every group, all ten SRAMs | make signoff |
-| Gate-level bench | every run on the synthesized and final netlists | 22 of 22 | sign-off |
-| DRC, LVS, antennas | clean | DRC passes 3 of 3 items; LVS 25 of 25; no antenna violation | sign-off |
+| Core clock, setup at slow 1.08 V 125 C | 8.695 ns in every mode | met, worst +0.424 ns (func, mbist) | met in every mode and corner (slack 72 of 72); func at slow +0.173 ns on the ECO's extracted layout |
+| Hold at every corner | no violation | met, worst +0.063 ns (shift, fast) | met in every mode and corner (slack 72 of 72); +0.047 ns at fast on the ECO's extracted layout |
+| ULPI turnaround release (C3) | data pins at high impedance 9.67 ns after dir at its pin | met, +2.321 ns at slow, +5.659 ns at fast | timed within the slack check (72 of 72 items pass) |
+| Board load (C2) | 8 pF on every signal port, inside the pads' tables | met | fails electrical on fanout and slew of the new cones (below); no pad item among the misses |
+| Cells | about 50,000 after correction C4 | 49,683 synthesized, 11,066 flops | size check 2 of 2 on the new RTL's netlist |
+| Core utilization | 56% at the start | 55.2% at the floorplan, 63.9% final | 64.3% final (spare cells 1.04% of the standard-cell area) |
+| Die | square, outline fixed at RTL freeze (at most 6,452,413 um2) | 2,540.16 um square | unchanged (frozen check) |
+| Workload throughput (R5, C1) | every port at least 90% of its own USB 2.0 bound | lowest port 94.8% | lowest port 94.8% |
+| Merger loop | at most 8 core cycles without contention | 4 | 4 |
+| Payload word wait | at most 7 core cycles | 2 | 2 |
+| Coverage | 90% of lines and branches | 95.4% of lines, 93.3% of branches | 95.98% of lines, 93.75% of branches |
+| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | 30 of 30, 19 of 20 |
+| Static IR drop, func | 2% per rail at 1.25 times the workload's load | VDD 0.38%, VSS 0.29% | ir 2 of 2 pass |
+| Static IR drop, shift | 2% per rail at 1.25 times the load | VDD 0.474%, VSS 0.397% | VDD 0.474%, VSS 0.398% |
+| Current density, VDD and VSS | the LEF's limit of every layer at 1.25 times each load | not judged in the release run; 41.7% of a limit at worst on its layout, judged later | not judged: the check reads sign-off's report, which the unfinished run had not written |
+| Port skew | port registers within 3% of the period of their mean | met in every mode and corner | met (clocks 35 of 35) |
+| Clock slew | 150 ps at the registers | 139 ps at typical | met (clocks 35 of 35) |
+| Capture arrival by domain (R10) | within 0.3 ns of core | usb 0.053 ns after core at slow | usb 0.053 ns after core at slow (core 3.529, usb 3.582, spi 3.559 ns) |
+| Shift groups | a quarter of the scan flops each, within 10% | 23.0 to 26.4% | 23.0 to 26.4% (the 68 spare flops stand outside the chains) |
+| Hold buffers | under 8% of standard-cell area | 3.38% | 3.36% |
+| Scan shift and BIST on the final netlist | pass | pass | pass: all eight chains with capture, all ten SRAMs |
+| Gate-level bench | every run on the synthesized and final netlists | 22 of 22 | 21 of 22: the spi run fails on the final netlist from one random start |
+| DRC, LVS, antennas | clean | DRC 3 of 3, LVS 25 of 25, no antenna violation | LVS 25 of 25, no antenna violation; DRC had not finished |
+| ECO held to release 1.0 | placement, pins, outline and clock tree kept, every exception with its reason | not applicable | frozen 7 of 7: 217 cells removed and 68 spare flops added, as listed |
+| REVISION on the final netlist over SPI | 0x00000010 | no register (reads 0) | reads 0x00000010 in the spi run on the synthesized netlist from every start and on the final netlist from three of four (gate-level row) |
 
 ## Status
 
 RTL freeze is declared at commit df62738 (`EP_CONTEXTS` = 16, 49,633 cells and 11,066
-flops at synthesis, core 1,814.40 um, die 2,540.16 um). Since then the RTL changed for R23
-(a capture mux at each ULPI input register) and R25 (commit 41baf10, test mode holds the
-downstream data pads as inputs and the stp pads at 1).
+flops at synthesis, core 1,814.40 um, die 2,540.16 um). Release 1.0's RTL, flow scripts
+and constraints stay as they were at 15a4f13. Release 1.1's changes stand as two patches
+in eco/ (RTL and bench), which `make` applies to a copy in build/eco/src.
 
-Closed by the release run: the workload run against each port's USB 2.0 bound (C1),
-coverage and mutants, power and static IR in func from sign-off and in shift from the own
-script, the 8 pF board load (C2), the 9.67 ns ULPI turnaround release window (C3) timed in
-func and mbist at every corner, port skew and clock slew in every mode, setup and hold in
-every mode and corner, electrical limits, the gate-level bench on both netlists, DRC, LVS,
-antennas, crossings, equivalence and the register check against the RTL. The own physical
-report, scan shift with capture, MBIST, shift IR and four-state checks pass.
+Release 1.1 changes, against release 1.0:
 
-Open, in `signoff/pending` with its figure:
+- `REVISION` at 0x06 reads 0x00000010 (base layer 1, metal 0) from eight tie pairs; the
+  interface specification gives the fields.
+- R16: an IN of a context that a SET_INTERFACE, SET_CONFIGURATION or CLEAR_FEATURE flushed
+  while its fetch was still downstream now gets no handshake, so the device keeps the
+  packet. In release 1.0 that packet was acknowledged and dropped, and the toggles no
+  longer matched. The new SET_INTERFACE check of the bench found it.
+- 34 spare clusters (986 cells, 1.04% of the standard-cell area) at a pitch of at most
+  351 um, the reach of the weakest spare output; the integration notes list them.
+- The bench catches mutant 10 (a host reset's queue count ending late) and checks R16.
 
-- routing top layer ('tool:' row): the routing check counts the 50 signal ports' bond pad
-  openings on TopMetal2 as signal wires above Metal5 (signoff 1.6d, sixth to twelfth
-  passes). This item is **not signed off by the command**. The floorplan check's
-  routing-layer item (no routed signal wire above Metal5) stands in for it.
+Open, in `signoff/pending` where sign-off judges it:
 
-Known weaknesses: mutant 10 (a host reset's queue count ends a few cycles late) survives
-the bench, and mutant 99 is equivalent. The bench checks that catch mutants 14, 22 and 95
-came after the release commit (aa04762); `signoff run --only lock,design,bench,gatesim`
-with them on the release run's build passed 22 of 22 gate-level items. The bench runs
-take about 65 s together, over sign-off's guide of 40 s.
+- release 1.1's release run: a whole `make signoff` from a clean checkout at a commit whose
+  functional stage holds the fanout and drive repair (74fb251), not yet run;
+- electrical: nine reused drivers over the fanout limit of 8 and one new net over the slew
+  limit in the second ECO pass; the repair is committed and untried in a whole pass;
+- gate-level spi run on the final netlist from random start 2 (PHY B register write ended
+  without stp), cause not found;
+- DRC of an ECO layout: the second pass's run had not ended;
+- current density of an ECO layout: not judged (release 1.0's layout passes at both loads,
+  worst 41.7% of a limit);
+- routing top layer ('tool:' rows for both releases).
+
+Known weaknesses: mutant 101 (release 1.0's 99, a case match of the periodic load in the
+endpoint table) survives as before. The bench runs take about 74 s together, over
+sign-off's guide of 40 s. The revision code's flip moves the bit's last Via1 and Metal2
+stretch from one tie cell to the other, as the router drew it, so a metal-only revision
+changes two masks there, not one.
 
 The kit characterizes its SRAMs for the fast corner at 1.32 V and -55 C, while the fast
 corner of the standard cells and pads is -40 C. Hold on paths that an SRAM launches is
@@ -89,20 +116,22 @@ specification's clock section says more.
 ## Use
 
 The project needs these installed tools: `signoff` (the sign-off command), Yosys with
-read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2
-kit in `$PDK_ROOT`. `rumur` (Debian package) is needed for `make model` only.
+read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, z3 (the ECO's netlist proofs),
+Python 3, and the IHP SG13G2 kit in `$PDK_ROOT`. `rumur` (Debian package) is needed for
+`make model` only.
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command: lock, bench, coverage and mutants by `signoff`, the four-state simulation, the flow through placement, the floorplan and scan check, `signoff run --early`, and the bad-input cases of the own checks |
-| `make final` | every stage into build/flow, up to the routed final database after the ECO |
-| `make eco` | port balance, hold and setup repair on the extracted routed layout and a route of the changed nets, into build/flow/5_3_eco.odb |
-| `make gds` | seal ring, stream-out and fill: build/flow/6_final.gds |
-| `make signoff` | the whole flow, then `signoff run` with `--record` and, beside it on other CPUs, the own checks (scan shift with capture, BIST, physical report, shift IR, four-state simulation, area by cause), then the views and the result tables |
-| `make views` | the hand-off views of the judged build into build/views (doc/integration.rst lists them) |
+| `make check` | the test command: lock, release 1.1's bench, coverage and mutants by `signoff`, the four-state simulation, the flow through placement, the floorplan and scan check, `signoff run --early`, and the bad-input cases of the own checks |
+| `make final` | release 1.0's stages into build/flow, up to its routed final database |
+| `make eco-gds` | release 1.1: its sources, synthesis, netlist patch, the functional stage, route, extraction, ECO sessions, final database and GDS in build/eco |
+| `make signoff` | release 1.1 from a clean checkout: the above, then `signoff run signoff/naxos_umb_eco.toml --record` and, beside it on other CPUs, the own checks (scan shift with capture, BIST, physical report, shift IR, four-state simulation, area by cause), then the current density check, the views, the result tables and the spare cell table |
+| `make current-density` | the grid's current density per layer against the technology LEF, from sign-off's and the shift IR's currents |
+| `make decap-trial` | the kit's decap cells in the free sites of a final database, with the kit's DRC on it and on the layout without them |
+| `make views` | the hand-off views of release 1.0's build; `make eco-views` those of release 1.1 (doc/integration.rst lists them) |
 | `make results` | doc/results.rst and its drop maps from the run's reports |
 | `make area-causes` | standard-cell area by cause from placement to the final layout |
 | `make model` | the Murphi models (outside CI) |
 
 Documents are in doc/ (specification, interface, design review, integration notes,
-results, release). Runs are recorded in runs/.
+results, releases). Runs are recorded in runs/.
