@@ -20,7 +20,41 @@ diff -ruN a/tb/naxos_umb_tb.sv b/tb/naxos_umb_tb.sv
    localparam logic [31:0] CONTROL_RESET_A    = 32'h01;
    localparam logic [31:0] CONTROL_RESET_B    = 32'h02;
    localparam logic [31:0] CONTROL_RUN        = 32'h04;
-@@ -1129,6 +1134,15 @@
+@@ -1054,6 +1059,7 @@
+     host_a.u_phy.turnaround_check = 1'b0;
+     host_b.u_phy.turnaround_check = 1'b0;
+     device.u_phy.turnaround_check = 1'b0;
++    host_b.u_phy.commands_ignored = 1'b1;
+     test_mode = 1'b1;
+     wait_core(2);
+     repeat (16) begin
+@@ -1071,6 +1077,7 @@
+     host_a.u_phy.turnaround_check = 1'b1;
+     host_b.u_phy.turnaround_check = 1'b1;
+     device.u_phy.turnaround_check = 1'b1;
++    host_b.u_phy.commands_ignored = 1'b0;
+   endtask
+ 
+   // Host A register read whose data byte is captured in test mode
+@@ -1089,12 +1096,17 @@
+         @(negedge usb_clk);
+         if (core_clk) @(negedge core_clk);
+         frame_open = !spi_cs_n;
++        // Host B's data pads carry the chain outputs in test mode, which
++        // its PHY model would otherwise take as link commands.
++        host_b.u_phy.commands_ignored = 1'b1;
+         test_mode = 1'b1;
+         do begin
+           @(posedge core_clk);
+           #8.1ns;
+         end while (usb_clk);
+         test_mode = 1'b0;
++        @(posedge ulpi_b_clk);
++        host_b.u_phy.commands_ignored = 1'b0;
+       end
+     join
+     check(!frame_open, "test-mode capture: an SPI frame was open when the clocks switched");
+@@ -1129,6 +1141,15 @@
      #1us;
      check(port_power === 1'b0, "port_power cleared by CONTROL");
  
@@ -36,7 +70,7 @@ diff -ruN a/tb/naxos_umb_tb.sv b/tb/naxos_umb_tb.sv
      // Read and write registers
      step = "Read and write registers";
      foreach (words[i]) words[i] = {random_next()};
-@@ -1556,9 +1570,94 @@
+@@ -1556,9 +1577,94 @@
      reg_write(REG_IRQ_STATUS, 32'hFF);
    endtask
  
@@ -132,7 +166,7 @@ diff -ruN a/tb/naxos_umb_tb.sv b/tb/naxos_umb_tb.sv
      bring_up();
      run_bist("idle BIST");
  
-@@ -1597,6 +1696,7 @@
+@@ -1597,6 +1703,7 @@
      run_bist("BIST after traffic");
      recover_host(0, "first transfer after BIST");
      recover_host(1, "first transfer after BIST");
@@ -140,7 +174,7 @@ diff -ruN a/tb/naxos_umb_tb.sv b/tb/naxos_umb_tb.sv
    endtask
  
    // ------------------------------------------------------------------
-@@ -1900,6 +2000,35 @@
+@@ -1900,6 +2007,35 @@
      if (result == RESULT_DATA) scoreboard::host_in(host, host_address(host), 0, payload);
    endtask
  
@@ -176,7 +210,7 @@ diff -ruN a/tb/naxos_umb_tb.sv b/tb/naxos_umb_tb.sv
    task automatic run_control();
      logic [31:0] value;
      byte unsigned bytes[$];
-@@ -2005,6 +2134,79 @@
+@@ -2005,6 +2141,79 @@
        check(result == RESULT_DATA, "IN data before the lost ACK");
      end
      stream_in(0, 2, 2);
@@ -256,11 +290,34 @@ diff -ruN a/tb/naxos_umb_tb.sv b/tb/naxos_umb_tb.sv
      expect_no_timeouts("control");
    endtask
  
-@@ -2426,3 +2628,4 @@
+@@ -2426,3 +2635,4 @@
    end
  
  endmodule
 +
+diff -ruN a/tb/ulpi_phy_model.sv b/tb/ulpi_phy_model.sv
+--- a/tb/ulpi_phy_model.sv
++++ b/tb/ulpi_phy_model.sv
+@@ -53,6 +53,10 @@
+   bit           throttle = 0;
+   bit           insert_rx_cmd = 0;
+   bit           turnaround_check = 1'b1;
++  // Set while the chip is in test mode with this port's data pads carrying
++  // scan chain outputs: the bus then holds no link command, and the model
++  // takes none (it still answers and receives as a PHY does).
++  bit           commands_ignored = 1'b0;
+   int           violations = 0;
+ 
+   // Every collide_period-th link command meets an RX CMD, which takes the bus first
+@@ -190,7 +194,7 @@
+           current = to_receive[0];
+           next_dir = 1'b1;
+           state = RECEIVE_TURN;
+-        end else if (!link_owns || sampled_data == 8'hFF) begin
++        end else if (!link_owns || sampled_data == 8'hFF || commands_ignored) begin
+           next_nxt = 1'b0;
+         end else if (sampled_data[7:6] != 2'b00 && collide_now(sampled_data)) begin
+           // The link must drop its command when dir rises with it and issue it again later
 diff -ruN a/tb/usb_bench_pkg.sv b/tb/usb_bench_pkg.sv
 --- a/tb/usb_bench_pkg.sv
 +++ b/tb/usb_bench_pkg.sv
