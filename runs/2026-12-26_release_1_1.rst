@@ -205,7 +205,15 @@ has not had a whole pass.
 The gate-level check failed one item: the spi run on the final netlist from random start 2
 stops at 926,771 ns with ``PHY B: register write to 00 ended without stp``. The same run
 passes on the synthesized netlist from every start and on the final netlist from the other
-three. The cause was not found in this session.
+three. A traced run of the same binary showed the cause: the item reads PHY B's register
+from host A in test mode (``phy_read_captured``), and test mode puts the scan chain outputs
+on host B's data pads. At 926,715 ns the pads read 0x80 with stp high; the PHY B model,
+which did not look at stp in its idle state, took that byte as a register write to address
+00, and failed when test mode ended and stp fell. The bench, not the netlist, was wrong:
+the chain output that sits on ``ulpi_b_data[7]`` comes from a register whose value depends
+on the random start. The bench now tells the host B PHY model to take no link command while
+test mode is on, in both test-mode items of the spi run (commit 041b155). On this pass's
+final netlist the spi run then passed from starts 1, 2 and 3 and from all-ones.
 
 The routing check's top-layer item counts the 50 bond pad openings, as for release 1.0
 ('tool:' row).
@@ -266,7 +274,8 @@ cases fail as before. The scan shift check was run again after that change.
 * DRC of the second pass had not ended when this record was written (it takes about 100
   minutes), so the pass has no verdict.
 * Electrical: the fanout and drive repair of the functional stage (74fb251) needs a whole pass.
-* The spi run on the final netlist from random start 2, cause not found.
+* The spi run on the final netlist from random start 2: a bench fault, fixed in 041b155;
+  needs the release run's gate-level check.
 * Current density of an ECO layout, not judged.
 * Release 1.1's release run: a clean ``make signoff`` at the release commit.
 
