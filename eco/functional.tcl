@@ -339,7 +339,10 @@ legalize_new_cells
 # drive 1 can get a long net. In the second ECO pass nine such drivers
 # ended over the Liberty fanout limit of 8 (up to 13), and one new net
 # over the slew limit at slow (2.885 ns against 2.507). The new loads of
-# a net over the limit move to a buffer beside them, and a new gate on a
+# a net over the limit move to a buffer beside them (with the released
+# loads nearest to them where the driver would still be over the limit:
+# on three nets that had 8 loads in release 1.0, one buffer more made 9),
+# and a new gate on a
 # net longer than the buffer distance of the tree (200 um) is sized up,
 # or buffered where its cell has no larger drive. repair_design cannot
 # do this on the changed nets alone: with the released cells held it
@@ -387,6 +390,10 @@ set buffer_master [$db findMaster sg13g2_buf_4]
 set electrical_report [open $reports/functional_electrical.txt w]
 set repair_count 0
 set nets_seen {}
+proc distance_to {iterm x y} {
+  set box [[$iterm getInst] getBBox]
+  return [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+}
 foreach name $added {
   set inst [$block findInst $name]
   foreach iterm [$inst getITerms] {
@@ -396,23 +403,56 @@ foreach name $added {
     set loads [input_loads $net]
     if {[llength $loads] <= $fanout_limit} continue
     set moved {}
+    set kept {}
     foreach load $loads {
       if {[dict exists $new_names [[$load getInst] getName]]} {
         lappend moved $load
+      } else {
+        lappend kept $load
       }
     }
     if {![llength $moved]} continue
-    set buffer [odb::dbInst_create $block $buffer_master eco_fanout_[incr repair_count]]
-    set buffered [odb::dbNet_create $block eco_fanout_net_$repair_count]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $buffered
+    # The driver keeps its released loads and one buffer for each group of
+    # up to 8 moved loads. Where that is still over the limit (a released
+    # net that had 8 loads), the released loads nearest to the new ones
+    # move as well.
+    set sum_x 0
+    set sum_y 0
     foreach load $moved {
-      $load disconnect
-      $load connect $buffered
+      set box [[$load getInst] getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
     }
-    place_at_mean $buffer $moved
-    lappend added [$buffer getName]
-    puts $electrical_report "fanout  [$net getName]: [llength $loads] loads, [llength $moved] new ones to [$buffer getName]"
+    set mean_x [expr {$sum_x / [llength $moved]}]
+    set mean_y [expr {$sum_y / [llength $moved]}]
+    set kept [lsort -command [list apply {{x y a b} {
+      expr {[distance_to $a $x $y] - [distance_to $b $x $y]}
+    }} $mean_x $mean_y] $kept]
+    set old_moved 0
+    while {[llength $kept] + ([llength $moved] + $fanout_limit - 1) / $fanout_limit > $fanout_limit} {
+      lappend moved [lindex $kept 0]
+      set kept [lrange $kept 1 end]
+      incr old_moved
+    }
+    set moved [lsort -command [list apply {{a b} {
+      expr {[[[$a getInst] getBBox] xMin] - [[[$b getInst] getBBox] xMin]}
+    }}] $moved]
+    set buffers {}
+    for {set first 0} {$first < [llength $moved]} {incr first $fanout_limit} {
+      set group [lrange $moved $first [expr {$first + $fanout_limit - 1}]]
+      set buffer [odb::dbInst_create $block $buffer_master eco_fanout_[incr repair_count]]
+      set buffered [odb::dbNet_create $block eco_fanout_net_$repair_count]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $buffered
+      foreach load $group {
+        $load disconnect
+        $load connect $buffered
+      }
+      place_at_mean $buffer $group
+      lappend added [$buffer getName]
+      lappend buffers [$buffer getName]
+    }
+    puts $electrical_report "fanout  [$net getName]: [llength $loads] loads, [expr {[llength $moved] - $old_moved}] new and $old_moved released ones to [join $buffers {, }], [llength [input_loads $net]] left"
   }
 }
 
@@ -451,6 +491,23 @@ foreach name $added {
       puts $electrical_report "drive   [$net getName]: $master buffered by [$buffer getName] for [expr {[net_span $buffered] / $dbu}] um"
     }
   }
+}
+# No net of the new logic may stay over the limit
+set over {}
+foreach name $added {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[llength [input_loads $net]] > $fanout_limit} {
+      lappend over "[$net getName] ([llength [input_loads $net]])"
+    }
+  }
+}
+if {[llength $over]} {
+  puts $electrical_report "over the fanout limit: [join [lsort -unique $over] {, }]"
+  close $electrical_report
+  puts "functional: ERROR: nets of the new logic over the fanout limit: [join [lsort -unique $over] {, }]"
+  exit 1
 }
 close $electrical_report
 legalize_new_cells
@@ -534,6 +591,12 @@ report_worst_slack -max -digits 3 > $reports/functional_timing.txt
 report_tns -digits 3 >> $reports/functional_timing.txt
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -digits 3 \
   >> $reports/functional_timing.txt
+# Slew and capacitance at slow on the same estimate, for the whole block
+# (the pads' limits are the Liberty's, which sign-off replaces by the
+# board load's). Fanout is counted above without the antenna diodes,
+# which the timer counts as loads.
+report_check_types -max_slew -max_capacitance -violators -digits 3 \
+  > $reports/functional_electrical_check.txt
 
 set file [open $reports/functional.txt w]
 puts $file "cells added: [llength $added]"
