@@ -14,7 +14,7 @@ ECO_RUN       := cd $(ECO_SRC) &&
 ECO_LIBS       = $(shell echo 'source flow/settings.tcl; puts [corner_libs slow]' | tclsh)
 ECO_YOSYS     := TMPDIR=/tmp $(YOSYS) -q
 
-.PHONY: eco-sources eco-synth eco-patch eco-functional eco-final eco-gds eco-views spare-list
+.PHONY: eco-sources eco-synth eco-patch eco-functional eco-final eco-gds eco-views spare-list eco-picture
 
 # ------------------------------------------------------------------
 # Stage inputs
@@ -120,6 +120,10 @@ eco-patch:      $(ECO)/7_0_patch.txt
 eco-functional: $(ECO)/7_1_functional.odb
 eco-final:      $(ECO)/6_final.odb
 eco-gds:        $(ECO)/6_final.gds
+
+# Picture of the new logic, spare cells and revision ties on the layout
+eco-picture: $(ECO)/6_final.def eco/eco_picture.py
+	ECO_DEF=$(ECO)/6_final.def ECO_PNG=runs/eco_cells.png klayout -zz -r eco/eco_picture.py
 
 # The spare cluster and revision tie table of the integration notes
 spare-list:
