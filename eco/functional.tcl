@@ -402,44 +402,44 @@ foreach name $added {
     dict set nets_seen [$net getName] 1
     set loads [input_loads $net]
     if {[llength $loads] <= $fanout_limit} continue
-    set moved {}
+    set to_buffer {}
     set kept {}
     foreach load $loads {
       if {[dict exists $new_names [[$load getInst] getName]]} {
-        lappend moved $load
+        lappend to_buffer $load
       } else {
         lappend kept $load
       }
     }
-    if {![llength $moved]} continue
+    if {![llength $to_buffer]} continue
     # The driver keeps its released loads and one buffer for each group of
     # up to 8 moved loads. Where that is still over the limit (a released
     # net that had 8 loads), the released loads nearest to the new ones
     # move as well.
     set sum_x 0
     set sum_y 0
-    foreach load $moved {
+    foreach load $to_buffer {
       set box [[$load getInst] getBBox]
       incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
       incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
     }
-    set mean_x [expr {$sum_x / [llength $moved]}]
-    set mean_y [expr {$sum_y / [llength $moved]}]
+    set mean_x [expr {$sum_x / [llength $to_buffer]}]
+    set mean_y [expr {$sum_y / [llength $to_buffer]}]
     set kept [lsort -command [list apply {{x y a b} {
       expr {[distance_to $a $x $y] - [distance_to $b $x $y]}
     }} $mean_x $mean_y] $kept]
     set old_moved 0
-    while {[llength $kept] + ([llength $moved] + $fanout_limit - 1) / $fanout_limit > $fanout_limit} {
-      lappend moved [lindex $kept 0]
+    while {[llength $kept] + ([llength $to_buffer] + $fanout_limit - 1) / $fanout_limit > $fanout_limit} {
+      lappend to_buffer [lindex $kept 0]
       set kept [lrange $kept 1 end]
       incr old_moved
     }
-    set moved [lsort -command [list apply {{a b} {
+    set to_buffer [lsort -command [list apply {{a b} {
       expr {[[[$a getInst] getBBox] xMin] - [[[$b getInst] getBBox] xMin]}
-    }}] $moved]
+    }}] $to_buffer]
     set buffers {}
-    for {set first 0} {$first < [llength $moved]} {incr first $fanout_limit} {
-      set group [lrange $moved $first [expr {$first + $fanout_limit - 1}]]
+    for {set first 0} {$first < [llength $to_buffer]} {incr first $fanout_limit} {
+      set group [lrange $to_buffer $first [expr {$first + $fanout_limit - 1}]]
       set buffer [odb::dbInst_create $block $buffer_master eco_fanout_[incr repair_count]]
       set buffered [odb::dbNet_create $block eco_fanout_net_$repair_count]
       [$buffer findITerm A] connect $net
@@ -452,7 +452,7 @@ foreach name $added {
       lappend added [$buffer getName]
       lappend buffers [$buffer getName]
     }
-    puts $electrical_report "fanout  [$net getName]: [llength $loads] loads, [expr {[llength $moved] - $old_moved}] new and $old_moved released ones to [join $buffers {, }], [llength [input_loads $net]] left"
+    puts $electrical_report "fanout  [$net getName]: [llength $loads] loads, [expr {[llength $to_buffer] - $old_moved}] new and $old_moved released ones to [join $buffers {, }], [llength [input_loads $net]] left"
   }
 }
 

@@ -1,9 +1,9 @@
 .. ------------------------------------------------------------------
-.. 2026-12-26_release_1_1.rst    ECO passes toward release 1.1
+.. 2026-12-26_release_1_1.rst    Release 1.1: ECO passes and release run
 .. ------------------------------------------------------------------
 
-ECO passes toward release 1.1
-=============================
+Release 1.1: ECO passes and release run
+=======================================
 
 1. What changed
 ---------------
@@ -36,9 +36,12 @@ files, which stay as they are, so that ``make`` still rebuilds release 1.0's dat
   microframe``).
 * The ``spi`` run reads 0x06, writes it and reads it again, and checks 0x07.
 
-Two passes were made. The first (RTL of commit 2da6e0c, a clean clone) missed setup and was
-stopped in its last route. The second (RTL of commit 8fd72e4, the working build) met setup
-and hold in every mode and corner and was signed off but for the checks listed in section 6.
+Two passes were made before the release run. The first (RTL of commit 2da6e0c, a clean
+clone) missed setup and was stopped in its last route. The second (RTL of commit 8fd72e4,
+the working build) met setup and hold in every mode and corner and was signed off but for
+the checks listed in section 5. Its two faults, electrical and one gate-level run, were
+mended in the functional stage and the bench (sections 5 and 9), and the release run
+(section 9) is a whole ``make signoff`` from a clean clone at commit 02bff19.
 
 On the second pass's RTL, sign-off's function checks in a rehearsal of the landing check
 gave bench 16 of 16, coverage 95.98% of lines and 93.75% of branches, and mutants 30 of 30
@@ -218,8 +221,8 @@ final netlist the spi run then passed from starts 1, 2 and 3 and from all-ones.
 The routing check's top-layer item counts the 50 bond pad openings, as for release 1.0
 ('tool:' row).
 
-6. Current density
-------------------
+6. Current density, second pass
+-------------------------------
 
 The check reads sign-off's report.json for the workload's core power, so it could not judge
 the second pass, whose run had not ended (``current_density: FAIL, missing or empty:
@@ -227,8 +230,8 @@ build/signoff/naxos_umb-1.1/report.json``). On release 1.0's layout it passes at
 loads at 1.25 times: the worst figure is 41.7% of a limit (Metal1 cell pin), 34.8% on the
 grid's own metal (a Metal1 rail in shift), and every via layer is under 5%.
 
-7. Area by cause
-----------------
+7. Area by cause, second pass
+-----------------------------
 
 ``make area-causes`` on release 1.0's stages and the pass's functional and final databases,
 in um2 (excerpt):
@@ -247,8 +250,8 @@ The netlist change removed 1,753 um2 of release 1.0's cells and added 2,208 um2 
 and 116 um2 of revision ties. The spare cells take 13,818 um2, 1.04% of the standard-cell
 area.
 
-8. Own checks
--------------
+8. Own checks, second pass
+--------------------------
 
 The own checks ran on the pass's final database and netlist.
 
