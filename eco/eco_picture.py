@@ -2,9 +2,10 @@
 # eco_picture.py    Picture of what the ECO placed on the released layout
 # ------------------------------------------------------------------
 # Draws each placed cell of the ECO's final DEF as a box, coloured by
-# what put it there: the new logic and its buffers, the spare cells, the
-# revision tie pairs, and release 1.0's cells. Pads, fill and tap cells
-# stay grey, macros purple.
+# what put it there: the new logic and its fanout and drive buffers, the
+# spare cells, the revision tie pairs, and release 1.0's cells, among
+# which the ECO sessions' few hold buffers stand, since their names do
+# not tell them apart. Pads are grey, macros purple, fill is left out.
 # Usage: klayout -zz -r eco/eco_picture.py  (ECO_DEF, ECO_PNG: paths)
 
 import os
@@ -40,7 +41,7 @@ classes = [
     ("macros", r"^RM_IHPSG13_", "#b9a0d0"),
     ("revision tie cells", r"\.u_revision\.", "#00a000"),
     ("spare cells", r"^spare_", "#1f5fd0"),
-    ("new logic and its buffers", r"^eco_", "#e00000"),
+    ("new logic and its buffers", r"^eco_(cell|fanout|drive)_", "#e00000"),
     ("release 1.0 cells", r".", "#e4e4e4"),
 ]
 fill_masters = re.compile(r"sg13g2_(fill|decap)_")
@@ -73,7 +74,7 @@ for name, master, x, y, orient in pattern.findall(components):
     grow = {2: 10.0, 3: 6.0, 4: 6.0}.get(index, 0.0)
     top.shapes(layers[index]).insert(pya.DBox(x0 - grow, y0 - grow, x0 + width + grow, y0 + height + grow))
 if counts[3] == 0 or counts[4] == 0:
-    raise SystemExit("eco_picture: no spare or new cell in " + def_path)
+    raise RuntimeError("eco_picture: no spare or new cell in " + def_path)
 
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
