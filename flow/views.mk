@@ -135,9 +135,11 @@ view_log = $(VIEWS)/$(strip \
   $(if $(filter %.lib,$(1)),liberty_$(patsubst naxos_umb_%.lib,%,$(1))_*.log, \
   $(if $(filter %.sdc,$(1)),sdc_$(patsubst naxos_umb_%.sdc,%,$(1)).log,make.log)))))
 
+# The views' own make reads the makefile that this one was read from, so
+# that the ECO's layout makefile serves as well as the project's.
 views:
 	@mkdir -p $(VIEWS)
-	-$(MAKE) -k --no-print-directory view-files 2>&1 | tee $(VIEWS)/make.log
+	-$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k --no-print-directory view-files 2>&1 | tee $(VIEWS)/make.log
 	@rm -f $(VIEWS)/views.txt
 	@$(foreach file,$(VIEW_FILES),\
 	  if [ -s $(file) ]; then \
