@@ -55,7 +55,7 @@ Scan shift, final netlist           all eight chains      pass, with capture
 MBIST, final netlist                all ten SRAMs         pass
 Gate-level bench                    every run             22 of 22
 DRC and LVS                         clean                 3 of 3, 25 of 25
-Die area                            6,452,413 um2 at most 6,452,413 um2
+Die area                            6.452 mm2 at most     6,452,413 um2
 ==================================  ====================  ================================
 
 Known limits
@@ -91,8 +91,11 @@ host gets no handshake, so the device keeps the packet. ``make signoff`` builds 
 clean checkout: release 1.0's stages rebuild release 1.0's final database, whose RTL,
 scripts and constraints are unchanged, and the ECO stages in build/eco change it.
 
-Release 1.1 is not released yet. No whole run of ``make signoff`` has given its verdict on
-the RTL of the second form of the R16 fix (commit 8fd72e4), which the release needs.
+Release 1.1 is commit 02bff19. It is rebuilt by ``git checkout 02bff19 && make signoff
+CPUS=0-9 THREADS=10 OWN_CPUS=10-12`` in a clean checkout with an empty build folder, at
+whose thread counts its figures repeat. The release holds the same kinds of files as
+release 1.0 (layout, views, results, integration notes), all from that one run, and the
+table of spare clusters and revision tie pairs in the integration notes.
 
 Passes
 ------
@@ -111,7 +114,40 @@ Second ECO pass     RTL of 8fd72e4; working build    setup and hold met in every
                                                      corner; electrical, one gate-level item
                                                      and the routing tool row fail; DRC had
                                                      not ended
+Release run         commit 02bff19; clean clone,     SIGNOFF OPEN: 29 checks pass, routing
+                                                     top layer open ('tool:' row); every own
+                                                     check passes
+                    ``make signoff``
 ==================  ===============================  ==========================================
+
+Run
+---
+
+The release run's figures are entered here from its sign-off report, the ECO stage's
+reports and the own checks. Each row names the target of the specification that it
+answers; release 1.0's figures stand beside them.
+
+==================================  ====================  =====================  =====================
+Figure                              Target                Release 1.0            Release 1.1
+==================================  ====================  =====================  =====================
+Sign-off verdict                    SIGNOFF PASS          SIGNOFF OPEN           SIGNOFF OPEN
+Setup, worst slack at slow          0 ns or more          +0.424 ns              +0.412 ns
+Hold, worst slack at every corner   0 ns or more          +0.063 ns              +0.062 ns
+Static drop, func, 1.25 x load      2% per rail           VDD 0.38%, VSS 0.29%   VDD 0.38%, VSS 0.29%
+Static drop, shift, 1.25 x load     2% per rail           VDD 0.474%,            VDD 0.474%,
+                                                          VSS 0.397%             VSS 0.398%
+Current density, both loads         100% of the limit     41.7% (judged later)   41.7%, pass
+Hold buffer share                   under 8%              3.38%                  3.36%
+Shift groups                        a quarter each, 10%   23.0 to 26.4%          23.0 to 26.4%
+Capture arrival by domain, slow     within 0.3 ns         usb 0.053 ns           usb 0.053 ns
+                                                          after core             after core
+Scan shift, final netlist           all eight chains      pass, with capture     pass, with capture
+MBIST, final netlist                all ten SRAMs         pass                   pass
+Gate-level bench                    every run             22 of 22               22 of 22
+DRC and LVS                         clean                 3 of 3, 25 of 25       3 of 3, 25 of 25
+Frozen to release 1.0               7 of 7                not applicable         7 of 7
+Power, workload                     by group              119.68 mW              119.70 mW
+==================================  ====================  =====================  =====================
 
 Known limits
 ------------

@@ -160,16 +160,16 @@ functional stage read +0.263 ns of setup at slow. The functional route ended wit
 violation (4,194, 2,730, 2,956, 81, 0) and the antenna rounds left none. On the extracted
 layout the sessions read:
 
-==================  ==========  ==========  ==========
-Session             Hold before Hold after  Setup
-==================  ==========  ==========  ==========
-shift, fast         +0.034      +0.050      +7.566
-shift, slow         +0.159      +0.159      +4.246
-capture, fast       +0.049      +0.052      +6.677
-mbist, fast         +0.047      +0.047      +3.744
-func, fast          +0.047      +0.047      +3.744
-func, slow          +0.121      +0.121      +0.173
-==================  ==========  ==========  ==========
+==================  ===========  ==========  ==========
+Session             Hold before  Hold after  Setup
+==================  ===========  ==========  ==========
+shift, fast         +0.034       +0.050      +7.566
+shift, slow         +0.159       +0.159      +4.246
+capture, fast       +0.049       +0.052      +6.677
+mbist, fast         +0.047       +0.047      +3.744
+func, fast          +0.047       +0.047      +3.744
+func, slow          +0.121       +0.121      +0.173
+==================  ===========  ==========  ==========
 
 The setup session found nothing to repair. The last route took 21 nets to no violation and
 no antenna violation.
@@ -271,14 +271,210 @@ The scan shift check and the physical report first failed on the 68 spare flops,
 belong to no chain, and now count them aside (commits 26a0755, 55b4fe1); their bad-input
 cases fail as before. The scan shift check was run again after that change.
 
-9. What is open
----------------
+9. Release run
+--------------
 
-* DRC of the second pass had not ended when this record was written (it takes about 100
-  minutes), so the pass has no verdict.
-* Electrical: the fanout and drive repair of the functional stage (74fb251) needs a whole pass.
-* The spi run on the final netlist from random start 2: a bench fault, fixed in 041b155;
-  needs the release run's gate-level check.
-* Current density of an ECO layout, not judged.
-* Release 1.1's release run: a clean ``make signoff`` at the release commit.
+Before the release run, the second pass's two faults were mended:
 
+* Electrical. The functional stage moves the new loads of a reused net over the fanout
+  limit to a buffer (74fb251). On three released nets with 8 loads and one new load that
+  still left the driver at 9, so the released loads nearest to the new ones now move as
+  well, a buffer takes at most 8 loads, and the stage stops if a net of the new logic is
+  still over the limit (02bff19). ``signoff run --only electrical`` on the working build's
+  ECO with that stage passed 37 of 37 items; ``--only frozen,equiv`` passed both.
+* Gate level. The bench fault of section 5 (041b155).
+
+The release run is commit 02bff19 in a fresh clone with an empty build folder::
+
+   git clone ... && cd naxos_umb && make signoff CPUS=0-9 THREADS=10 OWN_CPUS=10-12
+
+It started at 20:18 and ended at 01:49 with an error of make in the hand-off views
+(section 9.5); every check had run by then. Release 1.0's stages took 2 h 10 min; their final
+netlist equals release 1.0's, and so does their DEF but for its date line. The ECO to the
+filled GDS took 61 min, sign-off 2 h 26 min, of which DRC took 2 h 26 min alongside the rest (8,738 s).
+
+9.1 Netlist change
+~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   inputs proved equal by z3: 6,010
+   layout signals checked for reuse by z3: 172, 146 equal, 26 not
+   roots changed: 15 (spi_response_rdata[0..7], u_host: finish_status[0..2],
+                      pending_status[0], state[0..1], unanswered)
+   cells added: 278 (262 new logic cells, 16 revision tie cells)
+   cells removed: 217
+   pins moved: 15
+   buffers for fanout and drive: 12 (9 for fanout, 3 for drive), 10 gates sized up
+   spare cells: 986 in 34 clusters
+   nets changed: 846
+
+The functional stage's report file reads ``pins moved: 3`` and lists three of the fanout
+repair's loads under it: the repair reused the list's name. Its log line gives the 15 and
+the patch lists them; the report was mended in 9d28b7a, which changes nothing else.
+
+The fanout repair, from the stage's report:
+
+.. code-block:: text
+
+   fanout  _33655_: 13 loads, 8 new and 0 released ones to eco_fanout_1, 6 left
+   fanout  _33561_: 9 loads, 2 new and 0 released ones to eco_fanout_2, 8 left
+   fanout  _33640_: 9 loads, 1 new and 1 released ones to eco_fanout_3, 8 left
+   fanout  _33653_: 9 loads, 1 new and 1 released ones to eco_fanout_4, 8 left
+   fanout  _33832_: 12 loads, 6 new and 0 released ones to eco_fanout_5, 7 left
+   fanout  spi_payload_address\[7\]: 9 loads, 1 new and 1 released ones to eco_fanout_6, 8 left
+   fanout  _30966_: 10 loads, 4 new and 0 released ones to eco_fanout_7, 7 left
+   fanout  u_host.pid_code\[2\]: 9 loads, 3 new and 0 released ones to eco_fanout_8, 7 left
+   fanout  _30958_: 9 loads, 3 new and 0 released ones to eco_fanout_9, 7 left
+
+On the placement estimate the stage read +0.263 ns of setup at slow, and no slew or
+capacitance violation but the pads' Liberty limits, which sign-off replaces by the board
+load's. The functional route ended without violation (4,215, 2,734, 3,068, 94, 4, 1, 1, 0;
+three antenna violations, then 219, 15, 12, 0 after the diodes). The last route took the
+sessions' 21 changed nets to no violation (19, 14, 13, 2, 2, 0).
+
+9.2 Setup and hold, before and after
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Worst slack in ns over the three corners, from release 1.0's sign-off (its release run)
+and release 1.1's, with the ECO sessions' figures on the extracted layout between:
+
+=======  =============  ============  ==============  ==============  =============  ============
+Mode     Setup, 1.0     Hold, 1.0     Setup, session  Hold, session   Setup, 1.1     Hold, 1.1
+                                      before/after    before/after
+=======  =============  ============  ==============  ==============  =============  ============
+func     +0.424         +0.068        +0.177/+0.177   +0.047/+0.047   +0.412         +0.068
+mbist    +0.424         +0.068        +3.744/+3.744   +0.047/+0.047   +0.412         +0.068
+capture  +1.204         +0.068        +6.677/+6.677   +0.049/+0.051   +1.205         +0.069
+shift    +4.473         +0.063        +4.248/+4.248   +0.033/+0.050   +4.439         +0.062
+=======  =============  ============  ==============  ==============  =============  ============
+
+The sessions' setup column is at slow and their hold column at fast; func's hold session
+at slow read +0.119 both times, and shift's +0.157. The port sessions took out no buffer,
+the hold sessions inserted 10 buffers in shift at fast and 1 in capture at fast, and the
+setup session found nothing to repair (0 cells resized, 0 moved). The sessions' worst func
+path at slow, +0.177 ns, runs from ``u_device_b.fetch_request_reg`` to an input register of
+a store B SRAM, which the ECO did not change; the sessions time the flow's own extraction,
+and the columns of 1.0 and 1.1 are sign-off's.
+
+9.3 Sign-off
+~~~~~~~~~~~~
+
+``signoff run signoff/naxos_umb_eco.toml`` (1.6d, ``-j 10`` on CPUs 0 to 9, with
+``--record``) judged the run's final database, netlist and GDS:
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, antenna, placement, equiv (6 of 6), bench (16 of 16)
+   PASS  crossings, parasitics, electrical (37 of 37), slack (72 of 72), corners, frozen (7 of 7)
+   PASS  coverage, grid, exceptions, clocks (35 of 35), constrained, sdc, macros, power
+   PASS  gatesim (22 of 22), ir, mutants, rtl (7 of 7), lvs (25 of 25), drc (3 of 3), goals (4 of 4)
+   N/A   rebuilt, levels, faults, record
+   open  routing      top_layer: 50 nets above Metal5: core_clk on TopMetal2 at 696.000 2435.000 um, ...
+   SIGNOFF OPEN naxos_umb-1.1 (not signed off): 29 passed; open: routing
+
+The frozen check's items: ports, pins, pin order, outline, placement and clock tree 0
+changes each, and no ``except`` name that matches no change. Its figures: 1,279 cells
+added, 217 removed, 0 resized, 0 moved, 1,933 nets rerouted. The stage's own reports give
+278 cells of the patch, 12 repair buffers, 986 spare cells and 11 hold buffers of the
+sessions, 1,287 in all; the command counts 8 fewer, a difference that this record does not
+explain. The except
+list allowed the 217 removed cells and the 68 spare flops on the clock tree.
+
+Electrical passed all 37 items, with the nine fanout repairs and the three drive repairs
+in; the gate-level check passed 22 of 22, the spi run on the final netlist from every start
+among them, which reads ``REVISION`` as 0x00000010 over SPI. Mutants: 30 of 30 and 19 of 20
+in control logic; the survivor is mutant 100, release 1.0's 99 (the case match for
+``if (config_write_done)`` stuck at 1 in ``u_context_a.periodic_load``).
+
+Static drop at the workload's load: VDD 0.307%, VSS 0.233% (0.38% and 0.29% at 1.25 times).
+Power of the workload at typical: 119.70 mW, of which pads 73.41, clock network 24.77,
+registers 18.02, logic 2.51, SRAMs 1.00 and leakage 0.020 mW (release 1.0: 119.68 mW).
+
+The routing check's top-layer item counts the 50 bond pad openings, as for release 1.0
+('tool:' row, tried again in this run).
+
+9.4 Own checks, current density and area
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================  ===========================================================  ======
+Check                             Figure                                                       Result
+================================  ===========================================================  ======
+Scan shift with capture           all eight chains, 11,064 flops, 68 spare flops aside         pass
+Scan shift bad inputs             a cut link and swapped chains                                fail, as they must
+MBIST on the final netlist        all ten SRAMs, MBIST_RESULT 0                                pass
+Physical report                   groups 24.8, 25.8, 26.4, 23.0%; hold buffers 3.36%;          pass
+                                  capture arrival: usb 0.053 ns after core at slow
+Shift IR, 1.25 x load             VDD 0.474%, VSS 0.398%                                       pass
+Four-state simulation             400 samples, no control output unknown after reset           pass
+Current density                   both loads, 1.25 x, all layers; worst 41.7% of a limit               pass
+================================  ===========================================================  ======
+
+``make current-density`` judged every segment of VDD and VSS in sign-off's currents of the
+workload (its ir folder) and in the shift IR's currents, each at 1.25 times, against the
+technology LEF's DCCURRENTDENSITY: ``current_density: PASS, 0 misses``. The worst figure
+of each layer, in % of its limit, over both loads and both nets:
+
+.. code-block:: text
+
+   layer       grid metal and vias     cell and pad pins
+   Metal1      34.8 (shift, VSS rail)  41.7 (shift, VSS)
+   Via1         3.5                    -
+   Metal2       2.6                     0.9
+   Via2         3.5                    -
+   Metal3       0.8                    10.3
+   Via3         3.5                    -
+   Metal4       0.2                    10.3
+   Via4         3.5                    -
+   Metal5       6.3                    10.3
+   TopVia1      4.5                    -
+   TopMetal1    2.5                     5.9
+   TopVia2      2.5                    -
+   TopMetal2    3.9                     1.8
+
+The figures equal release 1.0's to the first decimal at the worst layer, as the ECO added
+little current and no supply shape.
+
+``make area-causes`` from placement to the ECO's final layout, in um2 (excerpt):
+
+.. code-block:: text
+
+   cause                     placement      release       change    eco_final       growth    share
+   placed netlist              1082794      1082794      1081041      1081041        -1753    -0.2%
+   hold cells                        0        48735        48735        48914        48914     4.3%
+   functional change                 0            0         2459         2459         2459     0.2%
+   revision ties                     0            0          116          116          116     0.0%
+   spare cells                       0            0        13818        13818        13818     1.2%
+   total                       1144068      1324020      1338650      1338868       194799    17.0%
+
+The netlist change removed 1,753 um2 of release 1.0's cells and added 2,459 um2 of new logic
+with its repair buffers and larger drives, and 116 um2 of revision ties; the ECO sessions'
+hold buffers added 179 um2. The spare cells take 13,818 um2, 1.03% of the final
+standard-cell area (1.05% of the 1,322,327 um2 before them, as the integration notes'
+table gives it).
+
+9.5 Hand-off views
+~~~~~~~~~~~~~~~~~~
+
+The run's last steps are the current density check, the views, the result tables and the
+spare table. The views step wrote no view: its inner make looked for a makefile in
+build/eco/src, where the ECO's layout makefile runs, found none (``No rule to make target
+'view-files'``), and the step listed all 14 views as not written, so ``make signoff``
+ended with an error although every check had passed. Commit 53a7e22 has the inner make read
+the makefile that it was read from; ``make eco-views CPUS=10-14 THREADS=5`` in the same
+build then wrote all 14 views (abstract, netlists, three SPEF, three Liberty models, four
+SDC) in 9 minutes, each taken only because sign-off's report holds the same SHA-256 for
+the GDS and the database. No stage of the layout reads the views' makefile.
+
+10. What is open
+----------------
+
+* Routing top layer, 'tool:' row as for release 1.0: sign-off counts the 50 bond pad
+  openings on TopMetal2 as signal wires above Metal5. The verdict is therefore SIGNOFF OPEN,
+  not SIGNOFF PASS. ``signoff run --release`` was not run on release 1.1.
+* The frozen check's count of added cells (1,279) is 8 lower than the stage reports' sum
+  (1,287); not explained.
+* The release run's ``make signoff`` ended with an error in the hand-off views, mended after
+  the run (section 9.5).
+* The revision code's flip changes Via1 and Metal2 at the tie pair, two masks, not one.
+* Mutant 100 (release 1.0's 99) survives, as before.

@@ -46,6 +46,7 @@ Date        Commit    Stage reached           WNS (ns)     TNS (ns)  Hold      O
 2026-12-26  59ac5e8   route, ECO, sign-off    +0.344       \-        +0.057    0           3 of 3    1.325      2026-12-26_eleventh_pass.rst
 2026-12-26  15a4f13   global route            -0.104       -0.166    -0.002    0           \-        1.318      2026-12-26_twelfth_pass.rst
 2026-12-26  15a4f13   route, ECO, sign-off    +0.424       \-        +0.063    0           3 of 3    1.324      2026-12-26_twelfth_pass.rst
+2026-12-27  02bff19   ECO 1.1, sign-off       +0.412       \-        +0.062    \-          3 of 3    1.339      2026-12-26_release_1_1.rst
 ==========  ========  ======================  ===========  ========  ========  ==========  ========  =========  ====================================
 
 Area is the standard-cell area at that stage, without the ten SRAMs (0.779 mm2) and pads. The
@@ -102,3 +103,7 @@ Release 1.1's two ECO passes are recorded in runs/2026-12-26_release_1_1.rst. Th
 stopped in its last route at 24 violations. The second (RTL of 8fd72e4, working build) met
 setup (+0.173 ns at slow before sign-off) and hold in every mode and corner; its sign-off
 run failed electrical and one gate-level item, and its DRC had not ended when recorded.
+
+The 02bff19 row is release 1.1's release run, a clean checkout's ``make signoff``: the ECO
+on release 1.0's rebuilt final database, signed off as SIGNOFF OPEN with the routing 'tool:'
+row alone open; setup and hold from sign-off, area the final standard-cell area.

@@ -7,14 +7,16 @@ issued to an external hub through a third ULPI port. A SPI port gives access to 
 registers and runs the memory BIST. The chip is one flat level, `naxos_umb`, with ten
 SRAMs in a 68-pad ring on a 2,540.16 um square die, at 115 MHz.
 
-<img src="runs/routed.png" width="320" alt="naxos_umb, sealed and filled, release 1.0">
+<img src="runs/routed.png" width="320" alt="naxos_umb, sealed and filled, release 1.1">
+<img src="runs/eco_cells.png" width="320" alt="release 1.1's ECO cells on release 1.0's layout">
 
-The picture is release 1.0's sealed, filled layout from its release run (twelfth pass,
-runs/2026-12-26_twelfth_pass.rst). Release 1.1 is an ECO on that layout: a read-only
-`REVISION` register from metal-programmable tie pairs, 34 clusters of spare cells for
-metal-only changes, and the fix of a fault that a new bench check found (R16). Release 1.1
-is not released yet (below); runs/2026-12-26_release_1_1.rst records its passes and
-doc/release.rst lists the releases.
+The pictures are release 1.1's sealed, filled layout from its release run, and the cells
+that its ECO placed on release 1.0's layout: the new logic and its buffers (red), 34 spare
+clusters (blue) and the revision tie cells (green). Release 1.1 is an ECO on release 1.0's
+layout: a read-only `REVISION` register from metal-programmable tie pairs, spare cells for
+metal-only changes, and the fix of a fault that a new bench check found (R16).
+runs/2026-12-26_release_1_1.rst records its passes and its release run, and doc/release.rst
+lists the releases.
 
 ## Releases
 
@@ -25,49 +27,55 @@ command lines give them. `build/` may be a link to a folder elsewhere.
 | Release | Commit | Build | Verdict | Run |
 |---|---|---|---|---|
 | 1.0 | 15a4f13 | `git checkout 15a4f13 && make signoff CPUS=0-9 THREADS=10 OWN_CPUS=10-11` | SIGNOFF OPEN: routing top layer ('tool:' row) | runs/2026-12-26_twelfth_pass.rst |
-| 1.1 | not released | `make signoff CPUS=0-9 THREADS=10 OWN_CPUS=10-12` at the release commit | second ECO pass: not finished: 30 checks pass; electrical, one gate-level item and the routing tool row fail; DRC had not ended | runs/2026-12-26_release_1_1.rst |
+| 1.1 | 02bff19 | `git checkout 02bff19 && make signoff CPUS=0-9 THREADS=10 OWN_CPUS=10-12` | SIGNOFF OPEN: routing top layer ('tool:' row); 29 checks pass, every own check passes | runs/2026-12-26_release_1_1.rst |
 
 From commit 16dc85e on, `make signoff` builds release 1.1: it first rebuilds release 1.0's
 final database by release 1.0's own stages, whose RTL, scripts and constraints stay as they
-are, then runs the ECO in build/eco and signs off `signoff/naxos_umb_eco.toml`. A clean
-clone's rebuild of that database equalled release 1.0's (the DEF, date aside, and the
-netlist). Release 1.1 is not released: the first ECO pass missed setup at slow, and the
-second, with the R16 fix in the form that met it, was run in the working build and left
-the items below open.
+are, then runs the ECO in build/eco and signs off `signoff/naxos_umb_eco.toml`. In release
+1.1's release run that rebuild's final netlist equalled release 1.0's, and so did its DEF
+but for the date line. The commits after 02bff19 change the records, the documents, the
+ECO picture's script and the functional stage's report file, not the layout. At 02bff19
+the views step of `make signoff` wrote no view (its inner make found no makefile where the
+ECO runs) and make ended with an error after every check had passed; commit 53a7e22 mends
+that, and `make eco-views` then wrote all 14 views from the same build. The release's
+command line above rebuilds it as judged; at 53a7e22 or later one command also writes the
+views, but the functional stage's script differs there in its report alone (its added cells
+and places were compared equal to the run's in a trial), so that build has not been run
+whole.
 
 ## Targets
 
-The table gives each target of the requirements against release 1.0's release run (twelfth
-pass, commit 15a4f13) and release 1.1's second ECO pass (RTL of 8fd72e4, working build),
-unless a row names another run.
+Each figure comes from its release's release run: release 1.0's (twelfth pass, commit
+15a4f13) and release 1.1's (commit 02bff19), unless a row names another run.
 
-| Target | Required | Release 1.0 | Release 1.1, second ECO pass |
+| Target | Required | Release 1.0 | Release 1.1 |
 |---|---|---|---|
-| Core clock, setup at slow 1.08 V 125 C | 8.695 ns in every mode | met, worst +0.424 ns (func, mbist) | met in every mode and corner (slack 72 of 72); func at slow +0.173 ns on the ECO's extracted layout |
-| Hold at every corner | no violation | met, worst +0.063 ns (shift, fast) | met in every mode and corner (slack 72 of 72); +0.047 ns at fast on the ECO's extracted layout |
-| ULPI turnaround release (C3) | data pins at high impedance 9.67 ns after dir at its pin | met, +2.321 ns at slow, +5.659 ns at fast | timed within the slack check (72 of 72 items pass) |
-| Board load (C2) | 8 pF on every signal port, inside the pads' tables | met | fails electrical on fanout and slew of the new cones (below); no pad item among the misses |
-| Cells | about 50,000 after correction C4 | 49,683 synthesized, 11,066 flops | size check 2 of 2 on the new RTL's netlist |
-| Core utilization | 56% at the start | 55.2% at the floorplan, 63.9% final | 64.3% final (spare cells 1.04% of the standard-cell area) |
+| Core clock, setup at slow 1.08 V 125 C | 8.695 ns in every mode | met, worst +0.424 ns (func, mbist) | met, worst +0.412 ns (func, mbist) |
+| Hold at every corner | no violation | met, worst +0.063 ns (shift, fast) | met, worst +0.062 ns (shift, fast) |
+| ULPI turnaround release (C3) | data pins at high impedance 9.67 ns after dir at its pin | met, +2.321 ns at slow, +5.659 ns at fast | met within the slack check (72 of 72 items) |
+| Board load (C2) | 8 pF on every signal port, inside the pads' tables | met | met (electrical 37 of 37) |
+| Cells | about 50,000 after correction C4 | 49,683 synthesized, 11,066 flops | 49,654 synthesized, 11,066 flops |
+| Core utilization | 56% at the start | 55.2% at the floorplan, 63.9% final | 64.3% final (spare cells 13,818 um2, 1.03% of the final standard-cell area) |
 | Die | square, outline fixed at RTL freeze (at most 6,452,413 um2) | 2,540.16 um square | unchanged (frozen check) |
 | Workload throughput (R5, C1) | every port at least 90% of its own USB 2.0 bound | lowest port 94.8% | lowest port 94.8% |
 | Merger loop | at most 8 core cycles without contention | 4 | 4 |
 | Payload word wait | at most 7 core cycles | 2 | 2 |
 | Coverage | 90% of lines and branches | 95.4% of lines, 93.3% of branches | 95.98% of lines, 93.75% of branches |
 | Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | 30 of 30, 19 of 20 |
-| Static IR drop, func | 2% per rail at 1.25 times the workload's load | VDD 0.38%, VSS 0.29% | ir 2 of 2 pass |
+| Static IR drop, func | 2% per rail at 1.25 times the workload's load | VDD 0.38%, VSS 0.29% | VDD 0.38%, VSS 0.29% |
 | Static IR drop, shift | 2% per rail at 1.25 times the load | VDD 0.474%, VSS 0.397% | VDD 0.474%, VSS 0.398% |
-| Current density, VDD and VSS | the LEF's limit of every layer at 1.25 times each load | not judged in the release run; 41.7% of a limit at worst on its layout, judged later | not judged: the check reads sign-off's report, which the unfinished run had not written |
+| Current density, VDD and VSS | the LEF's limit of every layer at 1.25 times each load | 41.7% of a limit at worst (judged on its layout after the release) | pass at both loads, worst 41.7% of a limit (Metal1 pin) |
 | Port skew | port registers within 3% of the period of their mean | met in every mode and corner | met (clocks 35 of 35) |
 | Clock slew | 150 ps at the registers | 139 ps at typical | met (clocks 35 of 35) |
 | Capture arrival by domain (R10) | within 0.3 ns of core | usb 0.053 ns after core at slow | usb 0.053 ns after core at slow (core 3.529, usb 3.582, spi 3.559 ns) |
 | Shift groups | a quarter of the scan flops each, within 10% | 23.0 to 26.4% | 23.0 to 26.4% (the 68 spare flops stand outside the chains) |
 | Hold buffers | under 8% of standard-cell area | 3.38% | 3.36% |
 | Scan shift and BIST on the final netlist | pass | pass | pass: all eight chains with capture, all ten SRAMs |
-| Gate-level bench | every run on the synthesized and final netlists | 22 of 22 | 21 of 22: the spi run fails on the final netlist from one random start |
-| DRC, LVS, antennas | clean | DRC 3 of 3, LVS 25 of 25, no antenna violation | LVS 25 of 25, no antenna violation; DRC had not finished |
-| ECO held to release 1.0 | placement, pins, outline and clock tree kept, every exception with its reason | not applicable | frozen 7 of 7: 217 cells removed and 68 spare flops added, as listed |
-| REVISION on the final netlist over SPI | 0x00000010 | no register (reads 0) | reads 0x00000010 in the spi run on the synthesized netlist from every start and on the final netlist from three of four (gate-level row) |
+| Gate-level bench | every run on the synthesized and final netlists | 22 of 22 | 22 of 22 |
+| DRC, LVS, antennas | clean | DRC 3 of 3, LVS 25 of 25, no antenna violation | DRC 3 of 3, LVS 25 of 25, no antenna violation |
+| ECO held to release 1.0 | placement, pins, outline and clock tree kept, every exception with its reason | not applicable | frozen 7 of 7: 217 cells removed and 68 spare flops added, as listed; equiv 6 of 6, rtl 7 of 7 |
+| REVISION on the final netlist over SPI | 0x00000010 | no register (reads 0) | reads 0x00000010 in the spi run on the final netlist from every start (gatesim 22 of 22) |
+| Power, workload at typical | for the board's supplies, by group | 119.68 mW | 119.70 mW (pads 73.41, clock 24.77, registers 18.02, logic 2.51, SRAMs 1.00, leakage 0.020) |
 
 ## Status
 
@@ -84,28 +92,30 @@ Release 1.1 changes, against release 1.0:
   while its fetch was still downstream now gets no handshake, so the device keeps the
   packet. In release 1.0 that packet was acknowledged and dropped, and the toggles no
   longer matched. The new SET_INTERFACE check of the bench found it.
-- 34 spare clusters (986 cells, 1.04% of the standard-cell area) at a pitch of at most
+- 34 spare clusters (986 cells, 13,818 um2, 1.03% of the final standard-cell area) at a pitch of at most
   351 um, the reach of the weakest spare output; the integration notes list them.
 - The bench catches mutant 10 (a host reset's queue count ending late) and checks R16.
+  Its PHY B model takes no link command while test mode puts the scan chain outputs on
+  host B's data pads (a chain output of 0x80 had read as a register write).
+
+The ECO: 278 cells added by the netlist patch (262 of new logic, 16 revision tie cells),
+217 removed, 15 pins moved, 12 buffers and 10 larger drives for fanout and slew, 986 spare
+cells, 846 nets changed; no released cell moved (frozen check, 7 of 7).
 
 Open, in `signoff/pending` where sign-off judges it:
 
-- release 1.1's release run: a whole `make signoff` from a clean checkout at a commit whose
-  functional stage holds the fanout and drive repair (74fb251), not yet run;
-- electrical: nine reused drivers over the fanout limit of 8 and one new net over the slew
-  limit in the second ECO pass; the repair is committed and untried in a whole pass;
-- gate-level spi run on the final netlist from random start 2 (PHY B register write ended
-  without stp), cause not found;
-- DRC of an ECO layout: the second pass's run had not ended;
-- current density of an ECO layout: not judged (release 1.0's layout passes at both loads,
-  worst 41.7% of a limit);
-- routing top layer ('tool:' rows for both releases).
+- routing top layer, for both releases: sign-off counts the 50 signal ports' bond pad
+  openings on TopMetal2 as signal wires above Metal5 ('tool:' rows); the floorplan check's
+  routing-layer test (no routed signal wire above Metal5) stands in. It is not signed off
+  by the command, so release 1.1's verdict is SIGNOFF OPEN, not SIGNOFF PASS.
 
-Known weaknesses: mutant 101 (release 1.0's 99, a case match of the periodic load in the
+Known weaknesses: mutant 100 (release 1.0's 99, a case match of the periodic load in the
 endpoint table) survives as before. The bench runs take about 74 s together, over
 sign-off's guide of 40 s. The revision code's flip moves the bit's last Via1 and Metal2
 stretch from one tie cell to the other, as the router drew it, so a metal-only revision
-changes two masks there, not one.
+changes two masks there, not one. The fill stays fill cells alone: the decap trial found
+the kit's decap cells clean after routing in the rule tables that it ran, but no whole-deck
+DRC of a decap-filled die was run. `signoff run --release` was not run on release 1.1.
 
 The kit characterizes its SRAMs for the fast corner at 1.32 V and -55 C, while the fast
 corner of the standard cells and pads is -40 C. Hold on paths that an SRAM launches is
@@ -131,6 +141,7 @@ Python 3, and the IHP SG13G2 kit in `$PDK_ROOT`. `rumur` (Debian package) is nee
 | `make views` | the hand-off views of release 1.0's build; `make eco-views` those of release 1.1 (doc/integration.rst lists them) |
 | `make results` | doc/results.rst and its drop maps from the run's reports |
 | `make area-causes` | standard-cell area by cause from placement to the final layout |
+| `make eco-picture` | runs/eco_cells.png: the ECO's new logic, spare cells and revision tie cells on the layout |
 | `make model` | the Murphi models (outside CI) |
 
 Documents are in doc/ (specification, interface, design review, integration notes,
