@@ -243,17 +243,26 @@ set columns [dict create \
   u_store_b [expr {$core_high - $device_strip - $bank_width}]]
 
 set channels {}
+set channel_banks {}
 dict for {store x} $columns {
   set banks [macros_named RM_IHPSG13_1P_512x32_c2_bm_bist "^$store\\."]
   if {[llength $banks] != 4} {
     error "$store has [llength $banks] payload banks"
   }
   set top $column_top
+  set column_channels {}
+  set column_pairs {}
   foreach {upper lower} $banks {
     place_at $upper $x [expr {$top - $bank_height}] R0
     place_at $lower $x [expr {$top - 2 * $bank_height - $bank_channel}] MX
-    lappend channels [list $x [expr {$top - $bank_height - $bank_channel}] [expr {$x + $bank_width}] [expr {$top - $bank_height}]]
+    lappend column_channels [list $x [expr {$top - $bank_height - $bank_channel}] [expr {$x + $bank_width}] [expr {$top - $bank_height}]]
+    lappend column_pairs [list $upper $lower]
     set top [expr {$top - 2 * $bank_height - $bank_channel - $back_gap}]
+  }
+  lappend channels {*}$column_channels
+  # The density blockages below list each column's channels from south to north
+  foreach channel [lreverse $column_channels] pair [lreverse $column_pairs] {
+    lappend channel_banks [list $channel $pair]
   }
   set column_bottom $top
 }
@@ -302,6 +311,27 @@ foreach channel $channels {
       [expr {round($right * $dbu)}] [expr {round($y2 * $dbu)}]]
     $blockage setSoft
   }
+}
+
+# Between its mouths, each channel takes cells at half the density. At the
+# core fixed at RTL freeze, the placer had filled host A's lower channel
+# with endpoint table logic and its clock gates' trees, and global route
+# overflowed there after the clock tree and repair. The blockage runs from
+# the lower bank's top edge to the upper bank's bottom edge, each edge
+# rounded to 0.1 um.
+set channel_density 50.0
+foreach channel_bank $channel_banks {
+  lassign $channel_bank channel pair
+  lassign $channel x1 y1 x2 y2
+  lassign $pair upper lower
+  set north [expr {[[[$block findInst $upper] getBBox] yMin] / double($dbu)}]
+  set south [expr {[[[$block findInst $lower] getBBox] yMax] / double($dbu)}]
+  set box {}
+  foreach value [list [expr {$x1 + $mouth}] $south [expr {$x2 - $mouth}] $north] {
+    lappend box [expr {int(round($value * 10) / 10.0 * $dbu)}]
+  }
+  set blockage [odb::dbBlockage_create $block {*}$box]
+  $blockage setMaxDensity $channel_density
 }
 
 

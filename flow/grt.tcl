@@ -107,10 +107,15 @@ report_worst_slack -max -digits 3 > $reports/grt_before_repair.txt
 report_worst_slack -min -digits 3 >> $reports/grt_before_repair.txt
 report_tns -digits 3 >> $reports/grt_before_repair.txt
 
+# The incremental routes after each repair allow congestion as the first
+# route does: without the flag they stop on GRT-0232 at a single gcell
+# over capacity by one, which detailed routing can take. Their overflow is
+# in the congestion reports below, and the route stage's violation count
+# judges the result.
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $grt_setup_margin -max_utilization 85 \
@@ -118,7 +123,7 @@ repair_timing -setup -setup_margin $grt_setup_margin -max_utilization 85 \
 repair_timing -hold -hold_margin $hold_margin -max_utilization 85
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_congestion_repair.rpt
 check_placement
 
 # The hold stages keep the ULPI input cone's nets dont_touch, which
