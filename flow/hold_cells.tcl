@@ -111,6 +111,11 @@ proc hold_delay_cells {prefix cone margin cell_delay refresh} {
         set pad [pad_inst [get_full_name $pin]]
         foreach iterm [$pad getITerms] {
           if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+          # A pad pin on the cone (a data pad's output enable, which dir
+          # releases) takes no delay: a path to it from a register enters
+          # the cone at a gate, where it is delayed when it is the port's
+          # worst path.
+          if {[dict exists $cone_nets [[$iterm getNet] getName]]} continue
           set pad_pin [get_pins -quiet -of_objects [get_cells -quiet [$pad getName]] -filter "lib_pin_name == [[$iterm getMTerm] getName]"]
           if {[llength $pad_pin] && [get_property $pad_pin slack_min] < 0.0} {
             dict set loads [list [$pad getName] [[$iterm getMTerm] getName]] 1
