@@ -348,9 +348,25 @@ module usb_device (
     push_address = capture_base + {1'b0, word_index};
   end
 
-  assign queue_pop   = device_grant & device_write;
+  // The store grants a request in the cycle after it takes it, so each
+  // grant counts as the access asked for then. The first IN word is
+  // asked for by a one-cycle pulse, and its grant would otherwise pop an
+  // empty write queue.
+  logic write_asked;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_asked <= 1'b0;
+    end else begin
+      write_asked <= device_write;
+    end
+  end
+
+  assign queue_pop   = device_grant & write_asked;
   assign write_full  = queue_count == 2'd2;
   assign writes_idle = (queue_count == 2'd0) & ~word_push;
+
+  assert property (@(posedge clk) disable iff (!rst_n) !queue_pop || queue_count != 2'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -852,7 +868,7 @@ module usb_device (
                      & ~fetch_request & (queue_count == 2'd0);
 
   assign word_done  = byte_taken & ((read_lane == 2'd3) | (send_remaining == 11'd1));
-  assign read_grant = device_grant & ~device_write;
+  assign read_grant = device_grant & ~write_asked;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
