@@ -653,3 +653,139 @@
     drain_pool_b("periodic reserve after a word 1 write");
     context_write(1, 10, 1, {21'h0, 11'd100});
   endtask
+
+  // ------------------------------------------------------------------
+  // Isochronous OUT deadline in the slot
+  // ------------------------------------------------------------------
+
+  // A packet that arrives in host microframe u is due in u + 2, which the conversion to
+  // downstream time moves by less than one microframe, so it reaches the device before
+  // the host's SOF that starts u + 4
+  localparam int SLOT_DEADLINE_SOFS = 3;
+
+  longint slot_sent_sof[int];
+
+  task automatic slot_packet(int number, bit required);
+    byte unsigned payload[$];
+    make_payload(1, 10, number, 100, payload);
+    sequence_out[1][10] = number + 1;
+    slot_sent_sof[number] = host_b.sof_count;
+    if (required) scoreboard::host_out(1, HOST_ADDRESS_B, 10, payload);
+    else expected_out(1, 10, payload);
+    host_iso_out(1, 10, payload);
+  endtask
+
+  // Host B's isochronous OUT context 10 is flushed by a refused word 1 write while the
+  // descriptor of its first packet waits for the downstream port, which is held in reset,
+  // and is then made valid again. The second packet of that microframe is stored behind
+  // the flushed descriptor, and the host's OUTs of the next two microframes reach the
+  // context while it waits. The port runs again two microframes after its deadline.
+  // Host B has no other context yet, so its reset at the end loses nothing.
+  task automatic slot_arrival_deadline();
+    logic [31:0] value;
+    context_t    stream;
+    int          expired_before;
+    int          first = sequence_out[1][10];
+    longint      start_sof;
+    longint      release_sof;
+    bit          short_before = device.short_microframes;
+    bit          watching = 1'b1;
+    step = "Isochronous OUT held in its slot keeps its arrival deadline";
+    watchdog_limit += 1ms;
+
+    // An interrupt IN context that is never polled brings host B's load to 2,298 of 2,400
+    // byte times, so 400-byte packets on context 10 would take it over
+    add_context(1, 10, TYPE_ISOCHRONOUS, 1'b0, 10, 51, 1, 100, 0, 1);
+    stream = contexts[$];
+    add_context(1, 11, TYPE_INTERRUPT, 1'b1, 11, 51, 2, 1024, 0, 2);
+    reg_read(REG_COUNT_B, value);
+    expired_before = value[31:16];
+
+    // The expiries in the hold leave a periodic backlog, which shortens a downstream
+    // microframe up to the third SOF after the release
+    device.short_microframes = 1'b1;
+    fork
+      // Every packet of the endpoint that reaches the device
+      begin
+        longint deliveries = device.out_deliveries;
+        while (watching) begin
+          @(posedge ulpi_d_clk);
+          if (device.out_deliveries != deliveries) begin
+            byte unsigned payload[$] = device.last_out_payload;
+            deliveries = device.out_deliveries;
+            if (payload.size() == 100 && payload[0] == 8'hA1 && payload[1] == 8'd10) begin
+              int     number = {payload[2], payload[3]};
+              longint sofs = host_b.sof_count - slot_sent_sof[number];
+              check(sofs <= SLOT_DEADLINE_SOFS,
+                    $sformatf("host B isochronous OUT packet %0d reached the device %0d host microframes after the one it arrived in, past its deadline two microframes after its arrival, which holds while it waits in its context's slot (specification, Isochronous transfers)",
+                              number - first + 1, sofs));
+            end
+          end
+        end
+      end
+
+      begin
+        reg_write(REG_CONTROL, CONTROL_POWER);
+
+        // First packet, flush, context valid again, second packet
+        host_wait_sof(1);
+        start_sof = host_b.sof_count;
+        #5us;
+        slot_packet(first, 1'b0);
+        context_write(1, 10, 1, {21'h0, 11'd400});
+        context_read(1, 10, 0, value);
+        check(value[0] === 1'b0,
+              $sformatf("host B context 10 still valid (%08h) after a word 1 write over the periodic budget (interface specification, Endpoint contexts)", value));
+        reg_expect(REG_STATUS, 32'h400, 32'h400, "word 1 write over the periodic budget: STATUS bit 10");
+        reg_expect(REG_IRQ_STATUS, 32'h100, 32'h100, "word 1 write over the periodic budget: IRQ bit 8");
+        context_write(1, 10, 1, {21'h0, 11'd100});
+        context_write(1, 10, 0, context_word0(stream, 1'b1));
+        context_read(1, 10, 0, value);
+        check(value === context_word0(stream, 1'b1),
+              $sformatf("host B context 10 reads %08h after it was made valid again", value));
+        check(host_b.sof_count == start_sof, "host B context 10 made valid again only in the next microframe");
+        slot_packet(first + 1, 1'b0);
+
+        // OUTs of the next two microframes on the waiting context
+        for (int k = 2; k <= 3; k++) begin
+          host_wait_sof(1);
+          #5us;
+          slot_packet(first + k, 1'b0);
+          context_read(1, 10, 1, value);
+          check(value[15:14] != 2'd0,
+                $sformatf("host B context 10 holds no buffer %0d microframes after its second packet arrived, before that packet's deadline (interface specification, Endpoint contexts)",
+                          k - 1));
+        end
+
+        // Port released two microframes after the deadline, and one more packet
+        repeat (2) host_wait_sof(1);
+        #10us;
+        reg_write(REG_CONTROL, CONTROL_POWER | CONTROL_RUN);
+        device.u_phy.send_bytes('{});
+        device.resync_sof();
+        release_sof = device.sof_count;
+        #5us;
+        slot_packet(first + 4, 1'b1);
+        wait_drained(200us, "isochronous OUT after its slot's expiry", 1);
+        watching = 1'b0;
+      end
+    join
+    reg_read(REG_COUNT_B, value);
+    check(value[31:16] > expired_before,
+          $sformatf("host B counted no expiry for an isochronous OUT packet whose deadline passed with the downstream port in reset (COUNT_B %08h)", value));
+    reg_expect(REG_IRQ_STATUS, 32'h110, 32'h110, "isochronous OUT expired in the slot: IRQ bits 4 and 8");
+    reg_write(REG_IRQ_STATUS, 32'h110);
+
+    // The expiries are cleared with host B's counters by its reset
+    host_reset(1, 1'b0, "host B reset after the slot deadline case");
+    new_session(1);
+    forget_contexts(1, 0, 15);
+
+    // Full microframes again from the third SOF after the release, while the run goes on
+    fork
+      begin
+        while (device.sof_count < release_sof + 3) @(posedge ulpi_d_clk);
+        device.short_microframes = short_before;
+      end
+    join_none
+  endtask

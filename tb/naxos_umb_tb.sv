@@ -1881,6 +1881,8 @@ module naxos_umb_tb;
     check(value[4:0] >= 4 && value[4:0] <= 8 && value[31:5] == 0,
           $sformatf("MERGER_LOOP_MAX %08h after uncontended retries, 4 to 8 expected", value));
 
+    slot_arrival_deadline();
+
     // IN through the fetch buffer of a full store
     // Host B's pool is held by OUT data that its device NAKs, so each IN is fetched into the
     // reserved buffer, left unacknowledged, given to the host, and confirmed by a second
