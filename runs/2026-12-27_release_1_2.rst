@@ -256,3 +256,80 @@ repair. The same single route on the build's clock tree database left 18 gcells 
 at the two mouths of that channel (x = 590 to 626 um and 979 to 1,001 um), several of them
 with no horizontal capacity at all. The blockage variant was taken to its clock tree
 database too, but its route was not read before this record was written.
+
+6. Channel density and the output enables' delay cells
+-------------------------------------------------------
+
+The blockage variant's clock tree database (partial blockages of 50% between the mouth
+blockages of all four bank channels, from the lower bank's top edge to the upper bank's
+bottom edge) was taken through the global route stage at 8 threads. Its first route left
+no gcell over capacity, and no incremental route after repair wrote a congestion report:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Total          3417360        806601           23.60%             0 /  0 /  0
+
+The estimate before repair read -3.032 ns (-4.956 ns without the blockages). The
+floorplan now writes these blockages itself (5d149ea), and the incremental routes after
+repair allow congestion as the first route does. A clean clone at that commit, built with
+``make gds THREADS=8 CPUS=0-7``, placed every cell at the same location as the trial
+(71,377 instances, compared by name, location and master).
+
+That stage's estimate after repair read -2.394 ns, on host A's turnaround release paths
+from ``ulpi_a_dir`` and ``u_link_a.reset_hold`` to the data pads. The mbist hold session at
+fast had put six dlygate4sd3_1 cells directly in front of host A's data pads' output
+enables, one of them driving 288 fF to its pad. Mbist is timed as func now, and the path
+from ``u_link_a.drive_request`` to the output enables missed hold at fast by 0.774 ns
+with the session's margin. Its delay went where the path enters the ULPI input cone (the
+release gate's input), as intended. But where a port's worst hold path ran through the
+pad's data input, the hold cell procedure delayed every pad input still short of hold,
+the output enable too, which lies on the cone. A pad pin on the cone now takes no delay
+cell (19b5797). The mbist session, run again on the same capture database with that
+change, placed 22 cells on the data inputs and at the release gate's two inputs, none on
+an output enable, and ended at +0.001 ns of hold within its margins. The build at 5d149ea
+was stopped in global route, and the release run was started anew at 19b5797.
+
+In that run, global route's estimate after repair read -0.902 ns, on the path from
+``u_link_a.drive_request`` through four hold delay cells to the data pads' output enables.
+That stage loads both corners, so the forwarded clock ``ulpi_a_clk`` takes a mixed latency
+(3.006 ns at slow, where the slow corner alone gives 5.802 ns). With the slow corner alone
+on the same database's global routes, without the estimate's calibration, the path reads
++2.635 ns and the worst setup slack +0.21 ns.
+
+7. Gate-level runs from random starts
+-------------------------------------
+
+While the build at 19b5797 routed, sign-off's gate-level check was run alone on its
+synthesized netlist (``signoff run --only gatesim``; the final netlist's part had no
+database yet and failed as missing). Six of the twelve runs failed, periodic from all three
+random starts and resets, mbist, both traffic runs and schedule from the third, each on a
+payload that held one or two bytes of an earlier packet:
+
+.. code-block:: text
+
+   fail synth/test=periodic: fails from seed1, seed2, seed3: scoreboard: OUT 40.2 packet 1
+        differs: 1024 bytes (first a1) against 1024 (first a1)
+   fail synth/test=resets: fails from seed3: scoreboard: host 1 IN 40.2 packet 0 differs:
+        512 bytes (first a2) against 512 (first a2)
+
+The RTL bench, run from the same random starts (``+verilator+rand+reset+2``, with the SRAM
+wrappers' assertions off, since their history flops start unknown), failed in the same
+way, so the fault lies in the RTL. A trace of the store's macro pins showed host B's bank 3
+word 72 written with byte enables 1010 from a stale entry of the device port's write
+queue. The store grants a request in the cycle after it takes it, and the first word of an
+IN answer is asked for by a one-cycle pulse. Its grant came when the port no longer asked
+for a read, so the port took it as a write grant, popped its empty two-entry queue, and
+wrote three stale entries into the store. From a zero start the entries carry no byte
+enable, which is why every bench run passed. The port now counts each grant as the access
+that it asked for in the cycle before (dde7eb9), and an assertion holds that no pop meets
+an empty queue. After the mend the random-start runs above pass in the RTL bench, and the
+bench passes 17 of 17 from a zero start. The same check alone on the mended RTL's
+synthesized netlist (55,397 cells, 11,734 flops) passed every run from all four starts
+(12 of 13 items; the final netlist's item again had no database). The assertion, added to
+the RTL before the mend, failed the bench from a zero start in 10 of its 17 items
+(``usb_device.sv:355: Assertion failed in naxos_umb_tb.dut.u_device_a``), so the bench
+now fails on the fault itself.
+
+The build at 19b5797 was left to run as a rehearsal of the layout: its RTL lacks this mend,
+so it cannot be release 1.2, and a new run of the whole design is needed for the release.
