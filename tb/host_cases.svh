@@ -789,3 +789,54 @@
       end
     join_none
   endtask
+
+  // ------------------------------------------------------------------
+  // OUT data across an IN answer
+  // ------------------------------------------------------------------
+
+  // An interrupt OUT of 48 bytes on a context of 7-byte packets is dropped, and its bytes
+  // past the limit leave store writes to the second word of the buffer reserved at its
+  // token, some of them queued back to back. A 7-byte OUT then uses the reservation and
+  // goes downstream. A bulk OUT that its device NAKs is stored in the buffer so freed, and
+  // an IN of host A answered from another buffer must leave it as it came.
+  task automatic out_across_in_answer();
+    byte unsigned   held[$];
+    byte unsigned   oversize[$];
+    byte unsigned   sent[$];
+    byte unsigned   delivered[$];
+    device_endpoint source;
+    int             result;
+    bit             received;
+    step = "OUT data held across an IN answer";
+    add_context(0, 12, TYPE_INTERRUPT, 1'b0, 12, 31, 1, 7);
+    add_context(0, 13, TYPE_BULK, 1'b1, 13, 31, 2, 512);
+    source = device.find(31, 2, 1'b1);
+
+    // Oversize OUT with every byte other than the held packet's
+    make_payload(0, 4, sequence_out[0][4], 16, held);
+    for (int i = 0; i < 48; i++) oversize.push_back(~held[(i < 7) ? i : 7]);
+    host_bulk_out(0, 12, oversize, result);
+    counted_out(0, 12, 7, result, sent);
+    check(result == RESULT_ACK,
+          $sformatf("7-byte interrupt OUT after a dropped oversize OUT answered %s", result_name(result)));
+    wait_drained(200us, "interrupt OUT after an oversize OUT", 0);
+
+    // Held OUT, then an IN answered from data ready at its token
+    set_nak_count(30, 1, 1'b0, 1000000);
+    counted_out(0, 4, 16, result, sent);
+    check(result == RESULT_ACK || result == RESULT_NYET,
+          $sformatf("16-byte OUT after a dropped oversize OUT answered %s", result_name(result)));
+    fill_device_in(31, 2, 1, 64, 14);
+    read_after_fetch(0, 13, source, 100us, received);
+    check(received, "host A IN context 13 got no data beside a held OUT");
+
+    // The held OUT reaches the device as sent
+    set_nak_count(30, 1, 1'b0, 0);
+    wait_drained(100us, "OUT held across an IN answer", 0);
+    delivered = device.last_out_payload;
+    check(scoreboard::same(delivered, sent),
+          $sformatf("16-byte OUT held across an IN answer reached the device with bytes 4 to 7 %02h %02h %02h %02h, %02h %02h %02h %02h sent (specification, OUT transfers)",
+                    delivered.size() > 7 ? delivered[4] : 0, delivered.size() > 7 ? delivered[5] : 0,
+                    delivered.size() > 7 ? delivered[6] : 0, delivered.size() > 7 ? delivered[7] : 0,
+                    held[4], held[5], held[6], held[7]));
+  endtask

@@ -1925,6 +1925,7 @@ module naxos_umb_tb;
     wait_drained(300us, "fetch buffer", 1);
     full_store_cases();
     word1_keeps_reserve();
+    out_across_in_answer();
   endtask
 
   // ------------------------------------------------------------------
