@@ -276,7 +276,8 @@ The mends of release 1.2 change the architecture in three places: the periodic r
 of the pool, one control transfer at a time on a downstream device, and toggle sweeps
 across the hosts. They were reviewed in the same way, from the requirements, the
 specification and the interface specification, with the RTL read to confirm each case.
-The findings below are open: none has a fix or a test yet.
+The specification now states the behaviour of D2 and D5. The other findings are open
+unless their row names a mend and a test.
 
 .. list-table::
    :header-rows: 1
@@ -303,7 +304,7 @@ The findings below are open: none has a fix or a test yet.
      - medium
      - Refuse the word 0 write while fewer buffers than the new reserve are free, or state
        when the guarantee starts.
-     - none yet
+     - The specification states it (Periodic reserve); no test
    * - D3
      - A word 1 write that moves a context's maximum packet size across 512 bytes while it
        holds buffers releases one buffer of a held pair, or two buffers of which one
@@ -326,7 +327,7 @@ The findings below are open: none has a fix or a test yet.
        9.2.6.4 as the waiting host sees it.
      - medium
      - No fix short of cutting one transfer; the specification is to state the bound.
-     - none yet
+     - The specification states it (Control transfers); no test
    * - D6
      - A descriptor of the other host that is queued or on the bus when a toggle-resetting
        request succeeds keeps its old toggle. The device takes an OUT with it as a repeat

@@ -199,6 +199,11 @@ progress from the queuing of its SETUP until one of the following:
 * 127 host microframes (about 16 ms) pass without a completion or a token of its host on that
   context.
 
+The waiting host's request therefore takes as long as the other host's transfer, which USB
+2.0 section 9.2.6.4 allows up to 5 s when its data stage goes to the device. As the waiting
+host sees it, a request without a data stage can take longer than the 50 ms of that
+section.
+
 Three standard requests are decoded in the slot, because they reset data toggles in the
 device:
 
@@ -384,6 +389,11 @@ packets and isochronous IN fetches. These take the lowest free buffer or aligned
 anywhere in the pool. Bulk, control and interrupt OUT data and IN fetches take only
 buffers below the reserve, so at least two stay open to them. A fetch that finds no room
 there goes into the reserved IN buffer, as when the pool is full.
+
+The reserve keeps buffers back as they come free. A context write that raises it takes no
+buffer from packets already stored. Until other traffic's packets in the top buffers are
+delivered, the stream's packets find only the buffers that are free, and are dropped when
+none is.
 
 A 1,024-byte OUT stream keeps 2 buffers, two 1,024-byte OUT transactions a microframe keep
 4, and two 1,024-byte IN transactions keep 8. Contexts with more than four transactions of
