@@ -140,9 +140,17 @@ foreach inst [$block getInsts] {
     }
     [$buffer findITerm A] connect $old
     [$buffer findITerm X] connect $new
-    set box [$iterm getBBox]
+    # Beside the pin, on the macro's edge that carries it: the bottom edge
+    # of an upright macro, the top edge of a mirrored one
+    set box   [$iterm getBBox]
+    set outer [$inst getBBox]
+    set gap   [expr {5 * [$block getDbUnitsPerMicron]}]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {[[$inst getBBox] yMin] - 5 * [$block getDbUnitsPerMicron]}]
+    if {[$box yMin] + [$box yMax] > [$outer yMin] + [$outer yMax]} {
+      set y [expr {[$outer yMax] + $gap}]
+    } else {
+      set y [expr {[$outer yMin] - $gap - [$output_buffer getHeight]}]
+    }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     incr output_buffers
