@@ -312,7 +312,8 @@ unless their row names a mend and a test.
      - medium
      - Refuse such a word 1 write on a context that holds buffers, or keep the pair flag
        with each held buffer.
-     - none yet
+     - Mended: such a write is refused (interface specification, Endpoint contexts);
+       bench ``errors``
    * - D4
      - A control transfer ended by a context write or by 127 idle microframes releases the
        device while its later stages still go downstream, so the other host's transfer
@@ -335,7 +336,10 @@ unless their row names a mend and a test.
      - high
      - Hold the other host's descriptors to that device from the SETUP until the sweep
        ends, or issue the toggle from the context at issue time.
-     - none yet
+     - Mended: descriptors go with the context's toggle at the token, and no downstream
+       transaction starts from the status ACK until both sweeps end; bench ``control``. A
+       device that clears its toggles on the SETUP can still meet the old toggle before
+       the status stage.
    * - D7
      - Sweep notices are lost: one register holds the other host's pending notice, so a
        second notice within a sweep overwrites the first; a CLEAR_FEATURE for an endpoint

@@ -243,7 +243,7 @@ Bits   Field                       Function
 7      mbist pass                  valid with bit 6
 8      host A SOF locked           host A's microframe timer follows its SOF
 9      host B SOF locked
-10     context refused             last context word 0 write was refused, cleared by the next
+10     context refused             last context write was refused, cleared by the next
                                    ``CONTEXT_DATA`` write
 31:11  reserved
 =====  ==========================  ==============================================================
@@ -267,7 +267,7 @@ Bit    Event                       Set when
 6      transaction error           three strikes on a downstream transaction, or one failed
                                    isochronous transaction
 7      STALL from device           a device answers STALL
-8      context refused             a context word 0 write is refused
+8      context refused             a context write is refused
 =====  ==========================  ==============================================================
 
 REVISION
@@ -377,7 +377,11 @@ microframe. A word 0 write to a valid context that holds buffers or has a descri
 outstanding is refused, whatever its value, a write of valid 0 included. ``STATUS`` bit 10
 and IRQ bit 8 are set, and both words of the context are left exactly as they were.
 
-A word 1 write is taken whatever the context holds. When its maximum packet size would
+A word 1 write whose maximum packet size lies on the other side of 512 bytes from the
+context's present size is refused while the context holds buffers (word 1 bits 15:14 not
+0). ``STATUS`` bit 10 and IRQ bit 8 are set, and both words of the context are left
+exactly as they were. Any other word 1 write is taken whatever the context holds. When its
+maximum packet size would
 take the periodic load of a valid periodic context's host over 40 us a microframe, the
 context is then made not valid and flushed, with ``STATUS`` bit 10 and IRQ bit 8 set.
 Software therefore changes the maximum packet size of a periodic context only while the
@@ -425,8 +429,10 @@ The outcome wherever two requests can meet on one address or resource is this.
    * - SETUPs of both hosts to one downstream device
      - one control transfer at a time, so a SETUP waits while the other host's transfer to that device is in progress, and host A's goes first when both wait
    * - A CLEAR_FEATURE(ENDPOINT_HALT), SET_INTERFACE or SET_CONFIGURATION of one host and the other host's contexts on that downstream device
-     - the other host's device-side toggles are cleared, and its host-side toggles and data are kept
+     - the other host's device-side toggles are cleared, and its host-side toggles and data are kept; its descriptors already queued go with the cleared toggle
    * - A word 0 write and a host token that reserves a buffer of that context
+     - order free: a write applied after the reservation is refused and changes nothing
+   * - A word 1 write across 512 bytes and a host token that reserves a buffer of that context
      - order free: a write applied after the reservation is refused and changes nothing
    * - A PHY register access and SOF on the downstream link
      - SOF first

@@ -225,8 +225,17 @@ Those contexts are not flushed. Their device-side toggle is cleared to DATA0, an
 host-side toggle and data are kept. This applies to every non-control context of that
 downstream device address for SET_CONFIGURATION, to every such context whose interface
 field matches ``wIndex`` for SET_INTERFACE, and to the context of the same downstream
-endpoint and direction for CLEAR_FEATURE(ENDPOINT_HALT). A descriptor of such a context
-that is already queued keeps the toggle that it was made with.
+endpoint and direction for CLEAR_FEATURE(ENDPOINT_HALT).
+
+A bulk or interrupt descriptor is sent with the device-side toggle that its context holds
+when its token goes out, not the one that it was queued with. A descriptor of a flushed
+context keeps its own toggle. From the dock's ACK of the downstream status data of one of
+these requests, no downstream transaction of either host starts until the requesting
+host's flush has visited every context and the other host's clearing has passed every
+context. A descriptor of the other host that was queued, in the downstream FIFO or
+requeued after a NAK therefore meets the cleared toggle, and the device takes its first
+packet as new data. A device that clears its toggles on the SETUP rather than on the status
+stage can still meet the other host's transactions with the old toggle between the two.
 
 A descriptor of a flushed context can still be queued or on the downstream bus, for
 example an IN fetch that the device keeps NAKing, and it carries the toggle from before

@@ -100,7 +100,15 @@ module endpoint_table
   input  logic                        foreign_sweep_valid,
   input  logic [1:0]                  foreign_sweep_kind,
   input  logic [6:0]                  foreign_sweep_device,
-  input  logic [7:0]                  foreign_sweep_target
+  input  logic [7:0]                  foreign_sweep_target,
+
+  // toggle sweeps and the device-side toggle, to the downstream host
+  output logic [SETUP_SLOTS-1:0]      toggle_effect,
+  output logic                        sweep_done,
+  output logic                        foreign_sweeping,
+  input  logic [5:0]                  toggle_context,
+  output logic                        toggle_follow,
+  output logic                        toggle_value
 );
 
   localparam int N          = EP_CONTEXTS;
@@ -642,6 +650,7 @@ module endpoint_table
   logic        more_possible;
   logic        status_complete;
   logic        config_busy;
+  logic        config_wide;
 
   assign periodic         = working.kind_type[0];
   assign ready            = working.slot_held & working.slot_in & ~working.confirm_pending
@@ -684,8 +693,14 @@ module endpoint_table
   assign more_possible    = ~working.outstanding & ~working.wide
                           & (working.reserved_valid ? (free_single_valid & general_single)
                                                     : general_two);
-  assign config_busy      = ~config_is_word1 & working.valid
-                          & (working.reserved_valid | working.slot_held | working.outstanding);
+  // A word 1 write may not move a context that holds buffers across
+  // 512 bytes, because its buffers are given back as pairs or singles by
+  // the size that it has when they return.
+  assign config_wide      = config_value[10] | (config_value[9] & (config_value[8:0] != '0));
+  assign config_busy      = config_is_word1
+                          ? ((working.reserved_valid | working.slot_held | working.outstanding_buffer)
+                             & (config_wide != working.wide))
+                          : (working.valid & (working.reserved_valid | working.slot_held | working.outstanding));
   assign fetched          = ~working.discard & (complete_hold.kind == KIND_IN) & ~complete_hold.spare[0]
                           & (complete_hold_status == STATUS_ACK);
   assign fetched_reserved = fetched & (complete_hold.buffer[3:1] == 3'd7);
@@ -945,9 +960,13 @@ module endpoint_table
       OP_CONFIG_WRITE: begin
         config_write_done = engine_write;
         stream_clear      = 1'b1;
-        if (config_is_word1) begin
+        if (config_busy) begin
+          // a refused write leaves the context exactly as it was
+          write_back   = 1'b0;
+          stream_clear = 1'b0;
+        end else if (config_is_word1) begin
           next.max_packet    = config_value[10:0];
-          next.wide          = config_value[10] | (config_value[9] & (config_value[8:0] != '0));
+          next.wide          = config_wide;
           next.host_toggle   = config_value[11];
           next.device_toggle = config_value[12];
           next.halted        = config_value[13];
@@ -957,10 +976,6 @@ module endpoint_table
             release_next = flush_mask(working);
             next.valid   = 1'b0;
           end
-        end else if (config_busy) begin
-          // a refused write leaves a busy context exactly as it was
-          write_back   = 1'b0;
-          stream_clear = 1'b0;
         end else begin
           next.valid           = config_value[0] & ~config_refuse;
           next.direction       = config_value[1];
@@ -1591,6 +1606,42 @@ module endpoint_table
   end
 
   // ------------------------------------------------------------------
+  // Toggle sweeps seen downstream
+  // ------------------------------------------------------------------
+  // The downstream host starts no transaction from the status handshake
+  // of a toggle-resetting request until this host's sweep has ended and
+  // the other host's sweep of its notice has passed. A bulk or interrupt
+  // descriptor then goes with the device-side toggle that its context
+  // holds at the token, not the one it was queued with. A flushed
+  // context keeps the descriptor's own toggle.
+
+  logic [INDEX_BITS-1:0] toggle_index;
+
+  assign toggle_index = toggle_context[INDEX_BITS-1:0];
+
+  for (genvar s = 0; s < SETUP_SLOTS; s++) begin : g_toggle_effect
+    assign toggle_effect[s] = effect[s] != EFFECT_NONE;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_done       <= 1'b0;
+      foreign_sweeping <= 1'b0;
+      toggle_follow    <= 1'b0;
+      toggle_value     <= 1'b0;
+    end else begin
+      sweep_done       <= op_done
+                        & (((op == OP_SWEEP) & ~sweep_foreign & (sweep_index == INDEX_BITS'(N - 1)))
+                           | ((op == OP_COMPLETE) & (working.kind_type == TYPE_CTRL) & working.discard
+                              & (complete_hold.kind == KIND_IN)));
+      foreign_sweeping <= foreign_sweep_valid | foreign_pending | (sweep_active & sweep_foreign);
+      toggle_follow    <= (toggle_context < 6'(N)) & contexts[toggle_index].valid
+                        & contexts[toggle_index].kind_type[1] & ~contexts[toggle_index].discard;
+      toggle_value     <= contexts[toggle_index].device_toggle;
+    end
+  end
+
+  // ------------------------------------------------------------------
   // Control transfers on shared devices
   // ------------------------------------------------------------------
   // One control transfer at a time runs on a downstream device's
@@ -1757,7 +1808,7 @@ module endpoint_table
   assign new_packet   = config_is_word1 ? config_value[10:0] : config_copy.max_packet;
   assign new_kind     = config_is_word1 ? config_copy.kind_type : config_value[3:2];
   assign new_in       = config_is_word1 ? config_copy.direction : config_value[1];
-  assign new_wide     = config_is_word1 ? (config_value[10] | (config_value[9] & (config_value[8:0] != '0)))
+  assign new_wide     = config_is_word1 ? config_wide
                                         : config_copy.wide;
 
   // only contexts 0 to 3 own a SETUP slot

@@ -640,6 +640,12 @@ module naxos_umb
   logic [1:0][6:0]                  sweep_notice_device;
   logic [1:0][7:0]                  sweep_notice_target;
   logic [1:0]                       host_discarding;
+  logic [1:0][SETUP_SLOTS-1:0]      toggle_effect;
+  logic [1:0]                       sweep_done;
+  logic [1:0]                       foreign_sweeping;
+  logic [5:0]                       toggle_context;
+  logic [1:0]                       toggle_follow;
+  logic [1:0]                       toggle_value;
   logic [1:0]              context_miss;
   logic [1:0]              periodic_refused;
   logic [1:0]              transaction_error;
@@ -825,6 +831,12 @@ module naxos_umb
     .foreign_sweep_kind   (sweep_notice_kind[1]),
     .foreign_sweep_device (sweep_notice_device[1]),
     .foreign_sweep_target (sweep_notice_target[1]),
+    .toggle_effect        (toggle_effect[0]),
+    .sweep_done           (sweep_done[0]),
+    .foreign_sweeping     (foreign_sweeping[0]),
+    .toggle_context       (toggle_context),
+    .toggle_follow        (toggle_follow[0]),
+    .toggle_value         (toggle_value[0]),
     .discarding           (host_discarding[0]),
     .context_miss         (context_miss[0]),
     .periodic_refused     (periodic_refused[0]),
@@ -1075,6 +1087,12 @@ module naxos_umb
     .foreign_sweep_kind   (sweep_notice_kind[0]),
     .foreign_sweep_device (sweep_notice_device[0]),
     .foreign_sweep_target (sweep_notice_target[0]),
+    .toggle_effect        (toggle_effect[1]),
+    .sweep_done           (sweep_done[1]),
+    .foreign_sweeping     (foreign_sweeping[1]),
+    .toggle_context       (toggle_context),
+    .toggle_follow        (toggle_follow[1]),
+    .toggle_value         (toggle_value[1]),
     .discarding           (host_discarding[1]),
     .context_miss         (context_miss[1]),
     .periodic_refused     (periodic_refused[1]),
@@ -1238,6 +1256,12 @@ module naxos_umb
     .host_flush          (host_flush),
     .host_idle           (host_idle),
     .host_discarding     (host_discarding),
+    .toggle_effect       (toggle_effect),
+    .sweep_done          (sweep_done),
+    .foreign_sweeping    (foreign_sweeping),
+    .toggle_context      (toggle_context),
+    .toggle_follow       (toggle_follow),
+    .toggle_value        (toggle_value),
     .payload_request     (host_payload_request),
     .payload_write       (host_payload_write),
     .payload_address     (host_payload_address),

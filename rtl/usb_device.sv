@@ -366,7 +366,7 @@ module usb_device (
   assign write_full  = queue_count == 2'd2;
   assign writes_idle = (queue_count == 2'd0) & ~word_push;
 
-  assert property (@(posedge clk) disable iff (!rst_n) !queue_pop || queue_count != 2'd0);
+  assert property (@(posedge clk) !queue_pop || queue_count != 2'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

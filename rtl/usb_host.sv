@@ -39,6 +39,14 @@ module usb_host
   output logic [1:0]             host_idle,
   input  logic [1:0]             host_discarding,
 
+  // toggle sweeps and device-side toggles of both hosts
+  input  logic [1:0][SETUP_SLOTS-1:0] toggle_effect,
+  input  logic [1:0]             sweep_done,
+  input  logic [1:0]             foreign_sweeping,
+  output logic [5:0]             toggle_context,
+  input  logic [1:0]             toggle_follow,
+  input  logic [1:0]             toggle_value,
+
   // payload stores
   output logic [1:0]             payload_request,
   output logic                   payload_write,
@@ -382,7 +390,11 @@ module usb_host
   assign fifo_count = count;
   assign fifo_full  = (count == 3'(DEPTH)) | ~engine_running;
 
-  // Completion
+  // Completion, with the toggle that the transaction went with
+  logic issue_follow;
+  logic issue_value;
+  logic device_toggle;
+
   always_ff @(posedge core_clk or negedge queue_rst_n) begin
     if (!queue_rst_n) begin
       done_valid <= 1'b0;
@@ -396,6 +408,7 @@ module usb_host
       done_entry                    <= active_entry;
       done_entry.descriptor.strikes <= strikes;
       done_entry.descriptor.kind    <= kind;
+      done_entry.descriptor.device_toggle <= device_toggle;
       done_status                   <= finish_status;
       done_length                   <= (kind == KIND_IN) ? received : active.length;
     end else if (drop_found) begin
@@ -792,6 +805,83 @@ module usb_host
   assign payload_quiet = ~request & (outstanding == '0) & ~(payload_write & (buffer_count != '0));
 
   // ------------------------------------------------------------------
+  // Device-side toggle and the toggle sweep wait
+  // ------------------------------------------------------------------
+  // The endpoint table of the entry's host answers for the context of
+  // slot 0 two cycles after it changes, long before the data PID or the
+  // answer is evaluated.
+
+  assign toggle_context = active.context_index;
+  assign device_toggle  = issue_follow ? issue_value : active.device_toggle;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      issue_follow <= 1'b0;
+      issue_value  <= 1'b0;
+    end else begin
+      issue_follow <= toggle_follow[active_host];
+      issue_value  <= toggle_value[active_host];
+    end
+  end
+
+  // The wait starts with the ACK to the status data of a request that
+  // resets toggles, and ends once the requesting host's sweep has ended
+  // and the other host has no sweep pending or running. The settle count
+  // covers the registers between the requesting host's last notice and
+  // the other host's sweep flag here.
+  logic [1:0][SETUP_SLOTS-1:0] effect_seen;
+  logic [1:0]                  sweep_done_seen;
+  logic [1:0]                  foreign_seen;
+  logic                        sweep_wait;
+  logic                        sweep_host;
+  logic                        sweep_own_done;
+  logic [1:0]                  sweep_settle;
+  logic                        reset_handshake;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      effect_seen     <= '0;
+      sweep_done_seen <= '0;
+      foreign_seen    <= '0;
+    end else begin
+      effect_seen     <= toggle_effect;
+      sweep_done_seen <= sweep_done;
+      foreign_seen    <= foreign_sweeping;
+    end
+  end
+
+  logic [SETUP_SLOTS-1:0] active_effect;
+
+  assign active_effect   = active_host ? effect_seen[1] : effect_seen[0];
+  assign reset_handshake = (state == ENGINE_HANDSHAKE) & tx_load & (pending_status == STATUS_ACK)
+                           & (active.context_index < 6'(SETUP_SLOTS))
+                           & active_effect[active.context_index[1:0]];
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      sweep_wait     <= 1'b0;
+      sweep_host     <= 1'b0;
+      sweep_own_done <= 1'b0;
+      sweep_settle   <= '0;
+    end else if (reset_handshake) begin
+      sweep_wait     <= 1'b1;
+      sweep_host     <= active_host;
+      sweep_own_done <= 1'b0;
+      sweep_settle   <= '0;
+    end else if (sweep_wait) begin
+      if (host_flush[sweep_host]) begin
+        sweep_wait <= 1'b0;
+      end else if (!sweep_own_done) begin
+        sweep_own_done <= sweep_done_seen[sweep_host];
+      end else if (sweep_settle != '1) begin
+        sweep_settle <= sweep_settle + 2'd1;
+      end else if (!foreign_seen[~sweep_host]) begin
+        sweep_wait <= 1'b0;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
   // Receive packet
   // ------------------------------------------------------------------
   // The last two bytes of a data packet are its CRC, so every byte is
@@ -924,7 +1014,7 @@ module usb_host
   assign crc_ok       = (rx_crc == CRC16_RESIDUAL);
   assign data_pid     = (pid_code == PID_DATA0) | (pid_code == PID_DATA1)
                         | (is_isochronous & ((pid_code == PID_DATA2) | (pid_code == PID_MDATA)));
-  assign toggle_match = is_isochronous | (pid_code == (active.device_toggle ? PID_DATA1 : PID_DATA0));
+  assign toggle_match = is_isochronous | (pid_code == (device_toggle ? PID_DATA1 : PID_DATA0));
 
   logic handshake_ok;
   logic got_refusal;
@@ -980,12 +1070,13 @@ module usb_host
   end
 
   assign data_pid_out   = (is_isochronous && kind == KIND_OUT) ? sequence_pid
-                          : (kind == KIND_SETUP || !active.device_toggle) ? PID_DATA0 : PID_DATA1;
+                          : (kind == KIND_SETUP || !device_toggle) ? PID_DATA0 : PID_DATA1;
   assign sequence_load  = (state == ENGINE_DATA) & (data_phase == 2'd0) & tx_load
                           & is_isochronous & (kind == KIND_OUT);
   assign prefetch_ready = (buffer_count == 3'd4) | ((words_left == '0) & (outstanding == '0));
   assign start          = loaded & (state == ENGINE_IDLE) & run & ~bus_reset & ~port_reset & down_sof
-                          & (start_window | ping_cleared) & gap_ok & ~flushing & ~expired & ~head_closed;
+                          & (start_window | ping_cleared) & gap_ok & ~flushing & ~expired & ~head_closed
+                          & ~sweep_wait;
   assign transfer_start = start;
   assign want_read      = (kind != KIND_IN) & (kind != KIND_PING) & ~flushing
                           & ((state == ENGINE_TOKEN) | (state == ENGINE_TOKEN_WAIT)

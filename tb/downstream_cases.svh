@@ -920,3 +920,151 @@
     abandoned_transfer();
     share_device_counts(15, accepted, attempts);
   endtask
+
+  // ------------------------------------------------------------------
+  // Control run, device 16 shared by both hosts
+  // ------------------------------------------------------------------
+
+  // Host A's SET_INTERFACE(5) on device 16 while host B's bulk OUT (context 14) and
+  // interrupt IN (context 15) of that interface wait behind device NAKs, both at DATA1.
+  // The device answers again from the moment the dock ACKs the downstream status
+  // stage, so the first transactions after it are those queued before the request
+  // succeeded. The request has set the device's toggles of the interface to DATA0, so
+  // host B's queued OUT must go as DATA0 and every packet must pass exactly once.
+  task automatic queued_across_set_interface();
+    device_endpoint sink;
+    device_endpoint source;
+    device_endpoint control_in;
+    usb_packet      offered[$];
+    byte unsigned   bytes[$];
+    byte unsigned   payload[$];
+    byte unsigned   first_pid = 0;
+    longint         accepted = device_accepted(16);
+    longint         attempts = device_attempts(16);
+    longint         sink_accepted;
+    longint         sink_duplicates;
+    longint         source_accepted;
+    longint         out_naks;
+    longint         in_naks;
+    longint         status_acks;
+    bit             released = 1'b0;
+    bit             watching = 1'b1;
+    bit             received;
+    int             result;
+    int             got = 0;
+    int             wrong = 0;
+    realtime        give_up;
+    watchdog_limit = $realtime + 2500us;
+    step = "Host B's transactions queued across host A's SET_INTERFACE";
+    forget_contexts(0, 0, 0);
+    add_context(0, 0, TYPE_CONTROL, 1'b0, 0, 16, 0, 64);
+    add_context(1, 14, TYPE_BULK, 1'b0, 14, 16, 1, 512);
+    add_context(1, 15, TYPE_INTERRUPT, 1'b1, 15, 16, 2, 64, 1, 1);
+    set_interface_field(1, 14, 5);
+    set_interface_field(1, 15, 5);
+    sink = device.find(16, 1, 1'b0);
+    source = device.find(16, 2, 1'b1);
+    control_in = device.find(16, 0, 1'b1);
+
+    // Both toggles of host B's contexts at DATA1
+    stream_out(1, 14, 14, 1, 100);
+    fill_device_in(16, 2, 1, 64, 32);
+    read_after_fetch(1, 15, source, 400us, received);
+    check(received, "host B interrupt IN of device 16 got no data before SET_INTERFACE");
+    wait_drained(100us, "toggles of device 16 raised", 1);
+    check(sink.toggle && source.toggle,
+          $sformatf("device 16 toggles %0d (OUT 16.1) and %0d (IN 16.2) before SET_INTERFACE, 1 expected",
+                    sink.toggle, source.toggle));
+
+    // Host B's OUT and IN wait behind device NAKs
+    sink.nak_count = 1000000;
+    source.nak_count = 1000000;
+    fill_device_in(16, 2, 3, 64, 33);
+    foreach (source.source[i]) offered.push_back(source.source[i]);
+    out_naks = sink.naks;
+    in_naks = source.naks;
+    counted_out(1, 14, 100, result, payload);
+    check(result == RESULT_ACK || result == RESULT_NYET,
+          $sformatf("host B OUT to context 14 answered %s, the packet stored expected", result_name(result)));
+    host_bulk_in(1, 15, result, payload);
+    check(result == RESULT_NAK, $sformatf("host B interrupt IN of context 15 answered %s, NAK expected", result_name(result)));
+    give_up = $realtime + 600us;
+    while ((sink.naks < out_naks + 2 || source.naks < in_naks + 1) && $realtime < give_up) #1us;
+    check(sink.naks >= out_naks + 2 && source.naks >= in_naks + 1,
+          $sformatf("device 16 NAKed %0d OUT and %0d IN attempts of host B, both retried expected",
+                    sink.naks - out_naks, source.naks - in_naks));
+    sink_accepted = sink.accepted;
+    sink_duplicates = sink.duplicates;
+    source_accepted = source.accepted;
+    status_acks = control_in.accepted;
+
+    fork
+      // Device answers from the dock's ACK of the status stage on
+      begin
+        while (control_in.accepted == status_acks && watching) @(posedge ulpi_d_clk);
+        sink.nak_count = 0;
+        source.nak_count = 0;
+        released = 1'b1;
+      end
+
+      // PID of host B's first OUT data packet after that, checked as it starts, ahead of
+      // the device's own toggle check at its end
+      begin
+        longint starts = device.u_phy.transmit_starts;
+        while (first_pid == 0 && watching) begin
+          @(posedge ulpi_d_clk);
+          if (device.u_phy.transmit_starts != starts) begin
+            starts = device.u_phy.transmit_starts;
+            if (released && device.last_token_address == 16 && device.last_token_pid == PID_OUT
+                && device.u_phy.transmit_pid inside {PID_DATA0, PID_DATA1}) begin
+              first_pid = device.u_phy.transmit_pid;
+              check(first_pid == PID_DATA0,
+                    "host B's bulk OUT to device 16, queued when host A's SET_INTERFACE there succeeded, goes downstream as DATA1, DATA0 expected because the request set the device's toggles of the interface to DATA0, so the device drops the packet as a repeat after the dock ACKed it to host B (USB 2.0 sections 8.6 and 9.1.1.5)");
+            end
+          end
+        end
+      end
+
+      begin
+        request(8'h01, 8'h0B, 0, 5, 0, bytes);
+        send_setup(0, bytes, "SET_INTERFACE(5) of host A on device 16");
+        status_in(0, "SET_INTERFACE(5) of host A on device 16");
+        give_up = $realtime + 100us;
+        while ((!released || sink.accepted + sink.duplicates == sink_accepted + sink_duplicates)
+               && $realtime < give_up) #1us;
+        watching = 1'b0;
+      end
+    join
+    check(released, "host A's SET_INTERFACE on device 16: downstream status stage never ACKed");
+
+    // Host B's OUT
+    check(first_pid != 0,
+          "host B's bulk OUT to device 16, queued when host A's SET_INTERFACE there succeeded, not sent within 100 us of the request");
+    counted_out(1, 14, 100, result, payload);
+    wait_drained(100us, "host B OUT across SET_INTERFACE", 1);
+    check(sink.accepted == sink_accepted + 2 && sink.duplicates == sink_duplicates,
+          $sformatf("device endpoint 16.1 took %0d and dropped %0d as repeats of the 2 OUT packets that the dock ACKed to host B across host A's SET_INTERFACE, each taken exactly once expected (USB 2.0 section 8.6)",
+                    sink.accepted - sink_accepted, sink.duplicates - sink_duplicates));
+
+    // Host B's IN
+    give_up = $realtime + 1ms;
+    while (got < offered.size() && $realtime < give_up) begin
+      host_bulk_in(1, 15, result, payload);
+      if (result == RESULT_DATA) begin
+        bit same = scoreboard::same(payload, offered[got].bytes);
+        if (!same) wrong++;
+        check(same,
+              $sformatf("host B interrupt IN of device 16, queued when host A's SET_INTERFACE there succeeded: packet %0d received is not the device's packet %0d; the device sends DATA0 after the request, and a fetch that takes it as a repeat loses a packet that the dock ACKed downstream (USB 2.0 sections 8.6 and 9.1.1.5)",
+                        got + 1, got + 1));
+        scoreboard::host_in(1, HOST_ADDRESS_B, 15, payload);
+        received_in[1]++;
+        got++;
+      end else begin
+        #3us;
+      end
+    end
+    check(got == offered.size() && wrong == 0 && source.accepted == source_accepted + offered.size(),
+          $sformatf("host B interrupt IN of device 16 across host A's SET_INTERFACE: %0d of the device's %0d packets received, %0d of them out of order, %0d ACKed downstream; every packet that the dock ACKs downstream must reach the host (USB 2.0 sections 8.6 and 9.1.1.5)",
+                    got, offered.size(), wrong, source.accepted - source_accepted));
+    share_device_counts(16, accepted, attempts);
+  endtask

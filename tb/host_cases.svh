@@ -839,4 +839,231 @@
                     delivered.size() > 7 ? delivered[4] : 0, delivered.size() > 7 ? delivered[5] : 0,
                     delivered.size() > 7 ? delivered[6] : 0, delivered.size() > 7 ? delivered[7] : 0,
                     held[4], held[5], held[6], held[7]));
+
+  // Maximum packet size across 512 bytes with buffers held
+  // ------------------------------------------------------------------
+
+  // Context word 1 read until its buffers-held field falls to 0
+  task automatic wait_released(int host, int index, realtime limit, output logic [31:0] value);
+    realtime give_up = $realtime + limit;
+    context_select(host, index, 1);
+    do begin
+      reg_read(REG_CONTEXT_DATA, value);
+    end while (value[15:14] != 2'd0 && $realtime < give_up);
+  endtask
+
+  // Bulk OUT packets of 64 bytes that the pool takes while the devices NAK
+  task automatic count_pool(int host, int endpoints[$], output int taken);
+    taken = 0;
+    for (int round = 0; round < 2; round++) begin
+      foreach (endpoints[i]) begin
+        byte unsigned payload[$];
+        int           result;
+        counted_out(host, endpoints[i], 64, result, payload);
+        if (result == RESULT_ACK || result == RESULT_NYET) taken++;
+      end
+    end
+  endtask
+
+  task automatic nak_devices(int address, int first, int last, int count);
+    for (int number = first; number <= last; number++) set_nak_count(address, number, 1'b0, count);
+  endtask
+
+  // Host A's context 12 holds a 1,024-byte packet in an aligned pair when a word 1 write
+  // asks for a maximum packet size of 512 bytes. Host B's context 12 holds a packet in one
+  // buffer of a full pool when a word 1 write asks for 1,024 bytes. Both writes are
+  // refused, the held packets go out as stored, and afterwards exactly the buffers they
+  // held are free again, so the pools take 14 and 12 buffers (host B keeps 2 back for its
+  // isochronous OUT context 10). The same writes are taken once no buffer is held.
+  task automatic size_change_with_buffers();
+    int             outs_a[$] = '{4, 5, 6, 7, 8, 9, 10, 11};
+    int             outs_b[$] = '{1, 3, 4, 5, 6, 7, 8};
+    device_endpoint sink;
+    logic [31:0]    value;
+    logic [31:0]    word0;
+    logic [31:0]    word1;
+    byte unsigned   payload[$];
+    byte unsigned   held[$];
+    longint         accepted;
+    int             result;
+    int             taken;
+    watchdog_limit = $realtime + 1500us;
+
+    // Host A, pair held while a size of 512 is written
+    step = "Word 1 write to 512 bytes while a 1,024-byte packet is held";
+    add_context(0, 12, TYPE_BULK, 1'b0, 12, 31, 1, 1024);
+    sink = device.find(31, 1, 1'b0);
+    nak_devices(30, 1, 8, 1000000);
+    count_pool(0, outs_a, taken);
+    check(taken == 14, $sformatf("host A pool took %0d buffers before the word 1 write, 14 expected (specification, Memories)", taken));
+    nak_devices(30, 1, 8, 0);
+    wait_drained(300us, "host A pool count", 0);
+    #10us;
+    accepted = sink.accepted;
+    sink.nak_count = 1000000;
+    counted_out(0, 12, 1024, result, held);
+    check(result == RESULT_ACK || result == RESULT_NYET,
+          $sformatf("1,024-byte OUT to host A context 12 answered %s, the packet stored expected", result_name(result)));
+    #10us;
+    context_read(0, 12, 0, word0);
+    context_read(0, 12, 1, word1);
+    check(word1[15:14] == 2'd2,
+          $sformatf("host A context 12 word 1 reads %08h with a 1,024-byte packet held, 2 buffers (an aligned pair) expected (specification, OUT transfers)", word1));
+    reg_write(REG_IRQ_STATUS, 32'h100);
+    context_write(0, 12, 1, {word1[31:11], 11'd512});
+    context_read(0, 12, 1, value);
+    check(value === word1,
+          $sformatf("host A context 12 word 1 reads %08h after a write of maximum packet size 512 with its pair held, %08h expected: a word 1 write that takes the maximum packet size across 512 bytes is refused while the context holds buffers (interface specification, Endpoint contexts)",
+                    value, word1));
+    check(value[15:14] == 2'd2,
+          $sformatf("host A context 12 word 1 reads %08h after a refused write of maximum packet size 512, its buffers-held field %0d while the 1,024-byte packet still holds its aligned pair, 2 expected (interface specification, Endpoint contexts: buffers held)",
+                    value, value[15:14]));
+    reg_expect(REG_STATUS, 32'h400, 32'h400,
+               "word 1 write across 512 bytes while buffers are held is refused (interface specification, Endpoint contexts): STATUS bit 10");
+    reg_expect(REG_IRQ_STATUS, 32'h100, 32'h100,
+               "word 1 write across 512 bytes while buffers are held is refused (interface specification, Endpoint contexts): IRQ bit 8");
+    reg_write(REG_IRQ_STATUS, 32'h100);
+    context_read(0, 12, 0, value);
+    check(value === word0,
+          $sformatf("host A context 12 word 0 reads %08h after a refused word 1 write, %08h expected: a refused write leaves both words of the context as they were (interface specification, Endpoint contexts)",
+                    value, word0));
+    sink.nak_count = 0;
+    wait_drained(100us, "1,024-byte packet held across a refused word 1 write", 0);
+    check(sink.accepted == accepted + 1,
+          $sformatf("device endpoint 31.1 took %0d packets, the one 1,024-byte packet held across the refused word 1 write expected", sink.accepted - accepted));
+    check(scoreboard::same(device.last_out_payload, held),
+          $sformatf("device endpoint 31.1 received %0d bytes, the 1,024 bytes stored before the refused word 1 write expected intact (specification, OUT transfers)",
+                    device.last_out_payload.size()));
+    wait_released(0, 12, 50us, value);
+    check(value[15:14] == 2'd0,
+          $sformatf("host A context 12 word 1 reads %08h 50 us after its packet was delivered, no buffer held expected", value));
+    nak_devices(30, 1, 8, 1000000);
+    count_pool(0, outs_a, taken);
+    check(taken == 14,
+          $sformatf("host A pool took %0d buffers after context 12's 1,024-byte packet, held in a pair across a refused word 1 write to 512 bytes, was delivered; 14 expected, both buffers of the pair free again (specification, Memories; interface specification, Endpoint contexts)",
+                    taken));
+    nak_devices(30, 1, 8, 0);
+    wait_drained(300us, "host A pool after the pair was released", 0);
+
+    // Host A, the same write with no buffer held
+    step = "Word 1 write to 512 bytes with no buffer held";
+    context_read(0, 12, 1, value);
+    word1 = {value[31:11], 11'd512};
+    context_write(0, 12, 1, word1);
+    context_read(0, 12, 1, value);
+    check(value === word1,
+          $sformatf("host A context 12 word 1 reads %08h after a write of maximum packet size 512 with no buffer held, %08h expected: a word 1 write across 512 bytes is refused only while the context holds buffers, and taken otherwise (interface specification, Endpoint contexts)",
+                    value, word1));
+    reg_expect(REG_STATUS, 32'h400, 32'h0,
+               "word 1 write across 512 bytes with no buffer held is taken (interface specification, Endpoint contexts): STATUS bit 10");
+    reg_expect(REG_IRQ_STATUS, 32'h100, 32'h0,
+               "word 1 write across 512 bytes with no buffer held is taken (interface specification, Endpoint contexts): IRQ bit 8");
+    word1 = {value[31:11], 11'd1024};
+    context_write(0, 12, 1, word1);
+    context_read(0, 12, 1, value);
+    check(value === word1,
+          $sformatf("host A context 12 word 1 reads %08h after a write of maximum packet size 1,024 with no buffer held, %08h expected: a word 1 write across 512 bytes is refused only while the context holds buffers, and taken otherwise (interface specification, Endpoint contexts)",
+                    value, word1));
+
+    // Host B, one buffer held in a full pool while a size of 1,024 is written
+    step = "Word 1 write to 1,024 bytes while one buffer is held";
+    add_context(1, 12, TYPE_BULK, 1'b0, 12, 52, 1, 512);
+    add_context(1, 13, TYPE_BULK, 1'b0, 13, 52, 2, 512);
+    sink = device.find(52, 1, 1'b0);
+    #10us;
+    accepted = sink.accepted;
+    set_nak_count(40, 1, 1'b0, 1000000);
+    set_nak_count(40, 3, 1'b0, 1000000);
+    nak_devices(50, 1, 5, 1000000);
+    nak_devices(52, 1, 2, 1000000);
+    counted_out(1, 12, 512, result, held);
+    check(result == RESULT_ACK || result == RESULT_NYET,
+          $sformatf("512-byte OUT to host B context 12 answered %s, the packet stored expected", result_name(result)));
+    count_pool(1, outs_b, taken);
+    check(taken == 11,
+          $sformatf("host B pool took %0d more buffers beside context 12's packet, 11 expected with 2 kept back (specification, Periodic reserve)", taken));
+    #10us;
+    context_read(1, 12, 0, word0);
+    context_read(1, 12, 1, word1);
+    check(word1[15:14] == 2'd1,
+          $sformatf("host B context 12 word 1 reads %08h with a 512-byte packet held, 1 buffer expected (specification, OUT transfers)", word1));
+    reg_write(REG_IRQ_STATUS, 32'h100);
+    context_write(1, 12, 1, {word1[31:11], 11'd1024});
+    context_read(1, 12, 1, value);
+    check(value === word1,
+          $sformatf("host B context 12 word 1 reads %08h after a write of maximum packet size 1,024 with one buffer held, %08h expected: a word 1 write that takes the maximum packet size across 512 bytes is refused while the context holds buffers (interface specification, Endpoint contexts)",
+                    value, word1));
+    check(value[15:14] == 2'd1,
+          $sformatf("host B context 12 word 1 reads %08h after a refused write of maximum packet size 1,024, its buffers-held field %0d while its 512-byte packet holds one buffer, 1 expected (interface specification, Endpoint contexts: buffers held)",
+                    value, value[15:14]));
+    reg_expect(REG_STATUS, 32'h400, 32'h400,
+               "word 1 write across 512 bytes while buffers are held is refused (interface specification, Endpoint contexts): STATUS bit 10");
+    reg_expect(REG_IRQ_STATUS, 32'h100, 32'h100,
+               "word 1 write across 512 bytes while buffers are held is refused (interface specification, Endpoint contexts): IRQ bit 8");
+    reg_write(REG_IRQ_STATUS, 32'h100);
+    context_read(1, 12, 0, value);
+    check(value === word0,
+          $sformatf("host B context 12 word 0 reads %08h after a refused word 1 write, %08h expected: a refused write leaves both words of the context as they were (interface specification, Endpoint contexts)",
+                    value, word0));
+    set_nak_count(52, 1, 1'b0, 0);
+    for (int i = 0; i < 500 && sink.accepted == accepted; i++) #200ns;
+    check(sink.accepted == accepted + 1,
+          $sformatf("device endpoint 52.1 took %0d packets, the one packet held across the refused word 1 write expected", sink.accepted - accepted));
+    check(scoreboard::same(device.last_out_payload, held),
+          $sformatf("device endpoint 52.1 received %0d bytes, the 512 bytes stored before the refused word 1 write expected intact (specification, OUT transfers)",
+                    device.last_out_payload.size()));
+    wait_released(1, 12, 50us, value);
+    check(value[15:14] == 2'd0,
+          $sformatf("host B context 12 word 1 reads %08h 50 us after its packet was delivered, no buffer held expected", value));
+
+    // Exactly one buffer is free again
+    counted_out(1, 13, 64, result, payload);
+    check(result == RESULT_ACK || result == RESULT_NYET,
+          $sformatf("first OUT to host B context 13 answered %s, stored in the buffer that context 12's packet freed expected", result_name(result)));
+    counted_out(1, 13, 64, result, payload);
+    check(result == RESULT_NAK,
+          $sformatf("second OUT to host B context 13 answered %s, NAK expected: context 12's packet, held in one buffer across a refused word 1 write to 1,024 bytes, frees that buffer alone and not a pair with another context's buffer (specification, Memories; interface specification, Endpoint contexts)",
+                    result_name(result)));
+
+    // Every held packet reaches its device as it was stored
+    set_nak_count(40, 1, 1'b0, 0);
+    set_nak_count(40, 3, 1'b0, 0);
+    nak_devices(50, 1, 5, 0);
+    nak_devices(52, 1, 2, 0);
+    wait_drained(300us, "host B packets held across a refused word 1 write", 1);
+    #10us;
+    wait_released(1, 13, 50us, value);
+    set_nak_count(40, 1, 1'b0, 1000000);
+    set_nak_count(40, 3, 1'b0, 1000000);
+    nak_devices(50, 1, 5, 1000000);
+    count_pool(1, outs_b, taken);
+    check(taken == 12,
+          $sformatf("host B pool took %0d buffers after context 12's packet, held in one buffer across a refused word 1 write to 1,024 bytes, was delivered; 12 expected with 2 kept back (specification, Memories; Periodic reserve)",
+                    taken));
+    set_nak_count(40, 1, 1'b0, 0);
+    set_nak_count(40, 3, 1'b0, 0);
+    nak_devices(50, 1, 5, 0);
+    wait_drained(300us, "host B pool after the single buffer was released", 1);
+    wait_released(1, 12, 50us, value);
+
+    // Host B, the same write with no buffer held
+    step = "Word 1 write to 1,024 bytes with no buffer held";
+    check(value[15:14] == 2'd0,
+          $sformatf("host B context 12 word 1 reads %08h after its pool drained, no buffer held expected", value));
+    word1 = {value[31:11], 11'd1024};
+    context_write(1, 12, 1, word1);
+    context_read(1, 12, 1, value);
+    check(value === word1,
+          $sformatf("host B context 12 word 1 reads %08h after a write of maximum packet size 1,024 with no buffer held, %08h expected: a word 1 write across 512 bytes is refused only while the context holds buffers, and taken otherwise (interface specification, Endpoint contexts)",
+                    value, word1));
+    reg_expect(REG_STATUS, 32'h400, 32'h0,
+               "word 1 write across 512 bytes with no buffer held is taken (interface specification, Endpoint contexts): STATUS bit 10");
+    reg_expect(REG_IRQ_STATUS, 32'h100, 32'h0,
+               "word 1 write across 512 bytes with no buffer held is taken (interface specification, Endpoint contexts): IRQ bit 8");
+    word1 = {value[31:11], 11'd512};
+    context_write(1, 12, 1, word1);
+    context_read(1, 12, 1, value);
+    check(value === word1,
+          $sformatf("host B context 12 word 1 reads %08h after a write of maximum packet size 512 with no buffer held, %08h expected: a word 1 write across 512 bytes is refused only while the context holds buffers, and taken otherwise (interface specification, Endpoint contexts)",
+                    value, word1));
   endtask

@@ -1926,6 +1926,7 @@ module naxos_umb_tb;
     full_store_cases();
     word1_keeps_reserve();
     out_across_in_answer();
+    size_change_with_buffers();
   endtask
 
   // ------------------------------------------------------------------
@@ -2262,6 +2263,7 @@ module naxos_umb_tb;
     control_host_cases();
     control_downstream_cases();
     shared_device_cases();
+    queued_across_set_interface();
     expect_no_timeouts("control");
   endtask
 
