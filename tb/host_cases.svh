@@ -808,15 +808,15 @@
     int             result;
     bit             received;
     step = "OUT data held across an IN answer";
-    add_context(0, 12, TYPE_INTERRUPT, 1'b0, 12, 31, 1, 7);
-    add_context(0, 13, TYPE_BULK, 1'b1, 13, 31, 2, 512);
-    source = device.find(31, 2, 1'b1);
+    add_context(0, 14, TYPE_INTERRUPT, 1'b0, 14, 31, 3, 7);
+    add_context(0, 15, TYPE_BULK, 1'b1, 15, 31, 4, 512);
+    source = device.find(31, 4, 1'b1);
 
     // Oversize OUT with every byte other than the held packet's
     make_payload(0, 4, sequence_out[0][4], 16, held);
     for (int i = 0; i < 48; i++) oversize.push_back(~held[(i < 7) ? i : 7]);
-    host_bulk_out(0, 12, oversize, result);
-    counted_out(0, 12, 7, result, sent);
+    host_bulk_out(0, 14, oversize, result);
+    counted_out(0, 14, 7, result, sent);
     check(result == RESULT_ACK,
           $sformatf("7-byte interrupt OUT after a dropped oversize OUT answered %s", result_name(result)));
     wait_drained(200us, "interrupt OUT after an oversize OUT", 0);
@@ -826,9 +826,9 @@
     counted_out(0, 4, 16, result, sent);
     check(result == RESULT_ACK || result == RESULT_NYET,
           $sformatf("16-byte OUT after a dropped oversize OUT answered %s", result_name(result)));
-    fill_device_in(31, 2, 1, 64, 14);
-    read_after_fetch(0, 13, source, 100us, received);
-    check(received, "host A IN context 13 got no data beside a held OUT");
+    fill_device_in(31, 4, 1, 64, 14);
+    read_after_fetch(0, 15, source, 100us, received);
+    check(received, "host A IN context 15 got no data beside a held OUT");
 
     // The held OUT reaches the device as sent
     set_nak_count(30, 1, 1'b0, 0);
@@ -839,7 +839,9 @@
                     delivered.size() > 7 ? delivered[4] : 0, delivered.size() > 7 ? delivered[5] : 0,
                     delivered.size() > 7 ? delivered[6] : 0, delivered.size() > 7 ? delivered[7] : 0,
                     held[4], held[5], held[6], held[7]));
+  endtask
 
+  // ------------------------------------------------------------------
   // Maximum packet size across 512 bytes with buffers held
   // ------------------------------------------------------------------
 
