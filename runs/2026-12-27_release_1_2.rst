@@ -333,3 +333,71 @@ now fails on the fault itself.
 
 The build at 19b5797 was left to run as a rehearsal of the layout: its RTL lacks this mend,
 so it cannot be release 1.2, and a new run of the whole design is needed for the release.
+
+8. Rehearsal: route and ECO
+---------------------------
+
+The build at 19b5797 (``make gds THREADS=8 CPUS=0-7`` from a clean clone, started at
+19:59) reached the clock tree database at 20:20 and the end of global route at 20:31.
+Global route left no gcell over capacity in its first route or after repair. Detailed
+routing ended its first route at 0 violations at 21:12 (5,929,045 um of wire), and its
+three antenna rounds found 320, 28 and 6 nets and ended at 0 violations, with 3 nets still
+reported by the router's own antenna check. Extraction and the hold ECO followed:
+
+=====================  =======================================  ==========================
+ECO session            Repair                                   Result (own estimate)
+=====================  =======================================  ==========================
+shift, fast            129 endpoints, delay cells at 2 places   hold +0.050 ns
+capture, fast          60 endpoints, 63 hold buffers            hold +0.050 ns
+mbist, fast            8 endpoints, delay cells                 hold +0.050 ns
+func, fast and slow    none                                     hold +0.050, +0.182 ns
+setup, func, slow      8 cells resized, 1 buffer, 23 SRAM       setup -0.798 to +0.048 ns
+                       outputs buffered
+=====================  =======================================  ==========================
+
+The ECO's detailed route of the 451 changed nets did not converge. Three attempts were
+made from the same hold ECO database, each stopped by hand:
+
+==============================================  =============================================
+Setup ECO as run                                Violations by iteration
+==============================================  =============================================
+as committed at 19b5797                         4,779, 1,656, 1,708, 1,213, 1,115, 1,070,
+                                                1,037, 999, 995, 983, 962
+buffers at the pin edge (cc14e7f)               4,247, 1,335, 1,367, 949, 871, 833, 804, 766,
+                                                766, 765, 749
+the same, and the buffers' load nets given      4,336, 1,671, 1,732
+the routed nets' guides (not kept)
+==============================================  =============================================
+
+Each iteration took about 3 minutes. The router's report after two iterations of the
+second setup showed 1,024 markers, 696 of them Metal4 shorts, nearly all between the setup
+ECO's 23 SRAM output nets (the pin's net and the buffer's load net) and the SRAMs' VDD and
+VSS pins; the third gave 1,291 markers, VDD 498 and VSS 434. The setup ECO had put every
+buffer 5 um below its macro, which is the far edge of a mirrored bank, and cc14e7f puts it
+on the pin's edge. Even so, u_store_b bank 0's buffer of ``A_DOUT[14]``, whose pin lies on
+the bottom edge, was legalized 12 um above the macro's top edge, since the channel rows
+beside the pin had no room.
+
+The SRAM output nets of this build are several times longer than release 1.1's
+(half-perimeter of each ``A_DOUT`` net, 352 nets):
+
+=====================  ===========  ===========  =========  ==========
+Layout                 Median (um)  Mean (um)    Over 100   Over 200
+=====================  ===========  ===========  =========  ==========
+Release 1.1, placed    24.3         42.1         38         5
+Release 1.1, routed    22.9         37.0         23         7
+19b5797, placed        140.1        143.1        227        93
+19b5797, routed        123.7        122.6        215        43
+=====================  ===========  ===========  =========  ==========
+
+So 23 outputs drove more than 90% of their 64 fF limit once extracted (up to 112.8 fF). The
+pin registers of host A's bank 1 outputs, for one, sat at x = 989.76 um against the
+channel's east mouth blockage, about 200 um from their pins, where release 1.1 had them
+about 20 um away. The placement picture of this build (runs/placed.png, drawn by
+``make picture`` from its placed database) shows all four bank channels empty of cells
+between their mouths, where the blockage allows half the density: the placer kept the
+pin registers out of them altogether. That blockage is therefore the likely cause, but a
+smaller one is not yet shown to cure it: a trial that left the halo and 15 um of rows along each pin edge outside the
+blockage gave the same lengths at global placement (median 140.0 um, against 104.0 in this
+build and 22.6 in release 1.1), and was stopped. The pin registers need to be held beside
+their SRAM pins in placement before the ECO can converge; that is not done.

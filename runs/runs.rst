@@ -52,6 +52,9 @@ Date        Commit    Stage reached           WNS (ns)     TNS (ns)  Hold      O
 2026-12-27  c0197e2   ECO route, stopped      +0.025       0.000     +0.050    \-          37        \-         2026-12-27_release_1_2.rst
 2026-12-27  9cb9ca3   global route, stopped   -4.956       -4966.3   -0.454    11          \-        \-         2026-12-27_release_1_2.rst
 2026-12-27  9cb9ca3   global route, trial     -5.062       -4644.8   -0.426    3           \-        \-         2026-12-27_release_1_2.rst
+2026-12-27  9cb9ca3   channel density trial   -2.394       -18.94    +0.040    0           \-        1.471      2026-12-27_release_1_2.rst
+2026-12-27  19b5797   global route            -0.902       -6.558    -0.098    0           \-        1.470      2026-12-27_release_1_2.rst
+2026-12-27  19b5797   ECO route, stopped      +0.048       0.000     +0.050    \-          749       \-         2026-12-27_release_1_2.rst
 ==========  ========  ======================  ===========  ========  ========  ==========  ========  =========  ====================================
 
 Area is the standard-cell area at that stage, without the ten SRAMs (0.779 mm2) and pads. The
@@ -123,3 +126,13 @@ The 9cb9ca3 row is the build at the fixed core: its global route stage stopped o
 after design repair; the figures are those before repair, with the first route's overflow.
 The trial row is the same stage with smaller Metal3 and Metal5 adjustments, not committed,
 which stopped in the same way.
+
+The channel density trial row is the fixed-core build run again from its power grid
+database, with partial blockages over the bank channels added by hand, through the global
+route stage; it had no overflow, and its worst paths ran through hold delay cells on host
+A's data pad output enables. The 19b5797 rows are the rehearsal of release
+1.2's layout from a clean clone, whose RTL lacks the write queue mend: global route's
+two-corner estimate (the forwarded clock's latency is mixed there), and the ECO's own
+estimates on the extracted layout before its detailed route, which was stopped at 749
+violations in its best attempt (with the setup ECO of cc14e7f).
+

@@ -19,8 +19,12 @@ runs/2026-12-26_release_1_1.rst records its passes and its release run, and doc/
 lists the releases.
 
 Release 1.2 mends faults that simulations through the chip's pins found, in the RTL and in
-one constraint, and is laid out as a new run of the whole design. Its RTL, bench and
-documents have landed; its layout has not been built or signed off yet (Status).
+one constraint, and is laid out as a new run of the whole design. Its RTL, bench, flow and
+documents have landed. A rehearsal of its layout at commit 19b5797 went through detailed
+routing and the hold and setup ECO, but its RTL still had a fault that sign-off's
+gate-level runs then found, and its ECO route did not converge. The RTL fault is mended
+since; the ECO route's cause lies in placement and is not yet mended. Release 1.2 is not
+made yet (Status).
 
 ## Releases
 
@@ -106,7 +110,7 @@ Release 1.1 changes, against release 1.0:
 - 34 spare clusters (986 cells, 13,818 um2, 1.03% of the final standard-cell area) at a
   pitch of at most 351 um, the reach of the weakest spare output.
 
-Release 1.2, landed so far (RTL, bench, constraints, flow, documents; no layout yet):
+Release 1.2, landed so far (RTL, bench, constraints, flow, documents; no signed-off layout):
 
 - RTL mends of faults seen at the pins: control-type and busy refusals flagged and leaving
   the context unchanged; NYET; retries ACKed before the buffer test and giving back their
@@ -121,31 +125,46 @@ Release 1.2, landed so far (RTL, bench, constraints, flow, documents; no layout 
   faster IN answers; the ULPI transmit abort on reset; the response wait after a flushed
   token; the first SOF before any transaction; a host microframe timer that a lost SOF does
   not move. The specification and interface specification state the rules.
+- RTL mends found after the first builds: the device port counts each store grant as the
+  access that it asked for a cycle before, so the first IN word's grant no longer pops its
+  empty write queue and writes stale words into the store (found by sign-off's gate-level
+  runs from random starts); the other host's bulk and interrupt descriptors take the
+  context's toggle at the token, and no downstream transaction starts from a
+  toggle-resetting request's status ACK until both hosts' sweeps end (design review D6);
+  a word 1 write that takes a context holding buffers across 512 bytes is refused (D3).
+  The specification states D2's and D5's behaviour.
 - Constraints: no case analysis on the BIST's mode bit or `A_BIST_EN`, which change in
   operation; func and mbist are timed alike.
-- Flow: the floorplan holds the core at RTL freeze's side; the placement stage puts the
-  revision tie pairs side by side and the spare clusters in, as release 1.1's ECO did;
-  `register_file` moves to shift group 3 to keep the groups within 10% of a quarter;
+- Flow: the floorplan holds the core at RTL freeze's side and keeps each payload bank
+  channel at half the placement density between its mouths; the incremental global routes
+  after repair allow congestion as the first route does; the placement stage puts the
+  revision tie pairs side by side and the spare clusters in, as release 1.1's ECO did; no
+  hold delay cell goes on a data pad's output enable, which dir releases; the setup ECO's
+  SRAM output buffers go beside their pins on the macro edge that carries them;
+  `register_file` moves to shift group 3;
   `REVISION` reads 0x00000020 (base layer 2).
 - Own checks: the routing-layer check judges the final layout in `make signoff` and fails
   on a TopMetal1 wire (it had never judged a wire before), and the hold share counts the
   hold stages' delay cells too.
+- Bench: a case for each RTL item above (each seen to fail on the RTL before its mend) and
+  for mutant 24.
 
 Open for release 1.2:
 
-- Its layout, sign-off run, views and records: not built yet. A first build of the mended
-  RTL (runs/2026-12-27_release_1_2.rst) reached the setup ECO at +0.025 ns (slow, extracted)
-  and then stopped inside the ECO's detailed route (`vector::_M_fill_insert`); it had a die
-  grown to 2,570.40 um, which the floorplan now holds at RTL freeze's 2,540.16 um. The
-  build at the fixed core stopped at global route: 11 gcells over capacity by one on
-  Metal3 and Metal5 beside host A's endpoint table, then GRT-0232 after design repair; a
-  trial with smaller Metal3 and Metal5 adjustments left 3, and stopped in the same way. The
-  mended RTL does not yet route at the fixed outline.
-- Start utilization: the mended RTL (55,543 cells at synthesis, against 49,654) fills 57.8%
-  of the fixed core at the floorplan, over the floorplan check's 56 +- 1.5% (in
-  `signoff/pending`).
-- Timing is thin where the expiry and interrupt retry mends feed the merger's counters from
-  the completion register in one cycle (-0.442 ns before the setup ECO).
+- Its layout, sign-off run, views and records. The rehearsal at 19b5797
+  (runs/2026-12-27_release_1_2.rst) had no overflow at global route, routed with no
+  violation, and closed setup at +0.048 ns and hold at +0.050 ns in the ECO's own estimates
+  on the extracted layout. Its ECO's detailed route did not converge (749 violations after
+  11 iterations at best), mostly shorts of the setup ECO's 23 SRAM output buffer nets
+  against the SRAMs' supply pins: the SRAMs' pin registers had been placed far from their
+  pins (output nets of 124 um at the median, against 23 um in release 1.1), and the
+  channels had no room for the buffers beside the pins. The buffers now go to the pin's
+  edge, but the pin registers are not yet held beside their SRAM pins, so the flow as it
+  stands is not expected to converge there. No sign-off run was made on a layout of the
+  present RTL. A clean `make signoff` at the release commit takes about six hours at 8 to
+  12 threads.
+- Start utilization: the mended RTL (55,397 cells at synthesis) fills 57.8% of the fixed
+  core at the floorplan, over the floorplan check's 56 +- 1.5% (in `signoff/pending`).
 - IN answer time: measured 10 to 11 usb_clk cycles for data and at most 9 for handshakes,
   but the stage table's worst case is 12.8 cycles for data and 10.7 for an IN NAK, inside
   ULPI's 14 with less margin than the 11.2 and 9.1 that the specification gave before. A
@@ -153,11 +172,10 @@ Open for release 1.2:
 - Throughput: the workload's case did not fail on release 1.1's RTL in this bench (90.5%
   at lowest over 35 windows), so it does not reproduce the windows under 90% that other
   device models gave; the end-of-microframe guard is unchanged.
-- The mends change the architecture in three places (the periodic reserve of the pool, one
-  control transfer at a time on a device, toggle sweeps across the hosts). Their review
-  found eight faults, D1 to D8 in doc/design_review.rst, one of them high (a descriptor
-  of the other host already queued keeps its toggle across a sweep, so a packet that the
-  dock ACKed to its host is lost). None has a fix or a test yet.
+- Design review D1, D4, D7 and D8 (doc/design_review.rst) have no fix or test yet. D6's
+  mend leaves one window: a device that clears its toggles on the SETUP rather than on the
+  status stage can meet the other host's transactions with the old toggle before the
+  status stage.
 - Back-to-back control transfers of host A to one device go before host B's.
 
 Open, in `signoff/pending` where sign-off judges it:
@@ -169,12 +187,16 @@ Open, in `signoff/pending` where sign-off judges it:
   nets, named in the rows. It is not signed off by the command, so release 1.1's verdict is
   SIGNOFF OPEN, not SIGNOFF PASS.
 
-Known weaknesses: on the mended RTL (commit 07df735) sign-off's mutant check caught 26 of
-30 and 19 of 20 in control logic; the bench now has cases for survivors 23, 28 and 30,
-survivor 107 changes no output (its strobe is only true in the state that it tests), and
-survivor 24 (an isochronous OUT packet's age in the slot) has no case yet. Coverage there
-was 96.44% of lines and 94.60% of branches. The bench runs take about 57 to 77 s
-together, over sign-off's guide of 40 s. The
+Known weaknesses: on the RTL and bench of commit ea5e577, sign-off's function checks (a
+clean-clone CI run) caught 28 of 30 mutants and 19 of 20 in control logic, with 96.97% of
+lines and 95.05% of branches covered. Survivors 23 and 28 outlive the cases written for
+them, which failed with the mutants applied by hand, so sign-off's mutants differ from those
+trials in a way not yet found; survivor 107 changes no output (its strobe is only true in
+the state that it tests). The bench runs took 96 s together on a loaded machine, over
+sign-off's guide of 40 s. After isochronous expiries during a downstream port reset the RTL
+shortens one downstream microframe to 7,497 clocks, which the specification does not
+list as a reason; the mutant 24 case allows it. The write queue case relies on the device
+port writing the bytes of an oversize OUT past its limit into the buffer's second word. The
 revision code's flip moves the bit's last Via1 and Metal2 stretch from one tie cell to the
 other, as the router drew it, so a metal-only revision changes two masks there, not one.
 The fill stays fill cells alone: the decap trial found the kit's decap cells clean after
