@@ -401,3 +401,13 @@ smaller one is not yet shown to cure it: a trial that left the halo and 15 um of
 blockage gave the same lengths at global placement (median 140.0 um, against 104.0 in this
 build and 22.6 in release 1.1), and was stopped. The pin registers need to be held beside
 their SRAM pins in placement before the ECO can converge; that is not done.
+
+9. Landing check
+----------------
+
+A clean clone at ea5e577 ran ``.ci/run`` with ``THREADS=6`` on six cores while other runs
+shared the machine: 16 steps passed and none failed, with the floorplan check open as listed
+in ``signoff/pending`` (utilization 57.9% against 56 +- 1.5%, at 55,359 cells and 11,761
+flops). Its function step (lock, design, bench, coverage, mutants) passed in 1,064 s:
+bench 17 of 17, 96.97% of lines and 95.05% of branches, mutants 28 of 30 and 19 of 20 in
+control logic (survivors 23, 28 and 107). The steps took about 35 minutes.

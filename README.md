@@ -163,8 +163,9 @@ Open for release 1.2:
   stands is not expected to converge there. No sign-off run was made on a layout of the
   present RTL. A clean `make signoff` at the release commit takes about six hours at 8 to
   12 threads.
-- Start utilization: the mended RTL (55,397 cells at synthesis) fills 57.8% of the fixed
-  core at the floorplan, over the floorplan check's 56 +- 1.5% (in `signoff/pending`).
+- Start utilization: the mended RTL (55,359 cells and 11,761 flops at synthesis at commit
+  ea5e577) fills 57.9% of the fixed core at the floorplan, over the floorplan check's
+  56 +- 1.5% (in `signoff/pending`).
 - IN answer time: measured 10 to 11 usb_clk cycles for data and at most 9 for handshakes,
   but the stage table's worst case is 12.8 cycles for data and 10.7 for an IN NAK, inside
   ULPI's 14 with less margin than the 11.2 and 9.1 that the specification gave before. A
