@@ -395,12 +395,23 @@ pin registers of host A's bank 1 outputs, for one, sat at x = 989.76 um against 
 channel's east mouth blockage, about 200 um from their pins, where release 1.1 had them
 about 20 um away. The placement picture of this build (runs/placed.png, drawn by
 ``make picture`` from its placed database) shows all four bank channels empty of cells
-between their mouths, where the blockage allows half the density: the placer kept the
-pin registers out of them altogether. That blockage is therefore the likely cause, but a
-smaller one is not yet shown to cure it: a trial that left the halo and 15 um of rows along each pin edge outside the
-blockage gave the same lengths at global placement (median 140.0 um, against 104.0 in this
-build and 22.6 in release 1.1), and was stopped. The pin registers need to be held beside
-their SRAM pins in placement before the ECO can converge; that is not done.
+between their mouths, where the blockage allows half the density. The blockage is not the
+main cause, though. Three builds of the RTL of ea5e577 to global placement gave these
+output net lengths:
+
+====================================================  ===========  ===========  ==========
+Channel density blockage                              Median (um)  Mean (um)    Over 200
+====================================================  ===========  ===========  ==========
+none (mouth blockages only), 6 threads                113.0        150.9        62
+50%, sparing the halo and 15 um along each pin edge   140.0        185.7        101
+80%                                                   150.7        182.1        95
+====================================================  ===========  ===========  ==========
+
+Release 1.1's global placement gave 22.6 um at the median, and this build's 104.0. So the
+mended RTL's pin registers are pulled away from their SRAMs with or without the blockage,
+by a cause not yet found (the registers' loads in the store's read multiplexers are one
+candidate). The pin registers need to be held beside their SRAM pins in placement before
+the ECO can converge; that is not done.
 
 9. Landing check
 ----------------
