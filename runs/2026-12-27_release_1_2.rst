@@ -407,7 +407,9 @@ none (mouth blockages only), 6 threads                113.0        150.9        
 80%                                                   150.7        182.1        95
 ====================================================  ===========  ===========  ==========
 
-Release 1.1's global placement gave 22.6 um at the median, and this build's 104.0. So the
+After placement and repair the build without the blockage read 95.7 um at the median (mean
+104.5, 30 nets over 200 um), with its channels full of other cells. Release 1.1's global
+placement gave 22.6 um at the median, and this build's 104.0. So the
 mended RTL's pin registers are pulled away from their SRAMs with or without the blockage,
 by a cause not yet found (the registers' loads in the store's read multiplexers are one
 candidate). The pin registers need to be held beside their SRAM pins in placement before
