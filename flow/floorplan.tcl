@@ -332,6 +332,7 @@ foreach channel_bank $channel_banks {
   }
   set blockage [odb::dbBlockage_create $block {*}$box]
   $blockage setMaxDensity $channel_density
+  $blockage setSoft
 }
 
 

@@ -129,4 +129,53 @@ foreach inst [$block getInsts] {
 
 global_placement -density $place_density -timing_driven -pad_left 1 -pad_right 1
 
+# ------------------------------------------------------------------
+# SRAM output registers
+# ------------------------------------------------------------------
+# The placer drew the registers that the SRAM outputs drive up to 200 um
+# towards their loads, and the outputs then drove more than their 64 fF
+# once routed. Each register that an SRAM output drives alone goes beside
+# its pin, outside the halo, in one of three rows by its pin's order
+# along the edge, since a register is wider than the pin pitch; the
+# legalization places it from there.
+
+set dbu      [$block getDbUnitsPerMicron]
+set halo_dbu [expr {round($macro_halo * $dbu)}]
+set row_dbu  [expr {round($row_height * $dbu)}]
+set moved    0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set outline [$inst getBBox]
+  set targets {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set loads {}
+    foreach other [[$iterm getNet] getITerms] {
+      if {$other ne $iterm} {
+        lappend loads $other
+      }
+    }
+    if {[llength $loads] != 1} continue
+    set register [[lindex $loads 0] getInst]
+    if {![[$register getMaster] isSequential]} continue
+    set pin [$iterm getBBox]
+    lappend targets [list [expr {([$pin xMin] + [$pin xMax]) / 2}] \
+      [expr {[$pin yMin] + [$pin yMax] > [$outline yMin] + [$outline yMax]}] $register]
+  }
+  set order 0
+  foreach target [lsort -integer -index 0 $targets] {
+    lassign $target x top register
+    set row [expr {$order % 3}]
+    if {$top} {
+      set y [expr {[$outline yMax] + $halo_dbu + $row * $row_dbu}]
+    } else {
+      set y [expr {[$outline yMin] - $halo_dbu - ($row + 1) * $row_dbu}]
+    }
+    $register setLocation [expr {$x - [[$register getMaster] getWidth] / 2}] $y
+    incr order
+    incr moved
+  }
+}
+puts "SRAM output registers placed beside their pins: $moved"
+
 write_db $build/3_1_global.odb
