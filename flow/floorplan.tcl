@@ -318,7 +318,9 @@ foreach channel $channels {
 # with endpoint table logic and its clock gates' trees, and global route
 # overflowed there after the clock tree and repair. The blockage runs from
 # the lower bank's top edge to the upper bank's bottom edge, each edge
-# rounded to 0.1 um.
+# rounded to 0.1 um. It is soft: the detailed placer takes a blockage
+# that is not soft as a hard one, which had left the channels empty, with
+# no room for the SRAM output registers beside their pins.
 set channel_density 50.0
 foreach channel_bank $channel_banks {
   lassign $channel_bank channel pair
