@@ -394,7 +394,8 @@ So 23 outputs drove more than 90% of their 64 fF limit once extracted (up to 112
 pin registers of host A's bank 1 outputs, for one, sat at x = 989.76 um against the
 channel's east mouth blockage, about 200 um from their pins, where release 1.1 had them
 about 20 um away. The placement picture of this build (runs/placed.png, drawn by
-``make picture`` from its placed database) shows all four bank channels empty of cells
+``make picture`` from its placed database, since redrawn for section 10) showed all four
+bank channels empty of cells
 between their mouths, where the blockage allows half the density. The blockage is not the
 main cause, though. Three builds of the RTL of ea5e577 to global placement gave these
 output net lengths:
@@ -413,7 +414,7 @@ placement gave 22.6 um at the median, and this build's 104.0. So the
 mended RTL's pin registers are pulled away from their SRAMs with or without the blockage,
 by a cause not yet found (the registers' loads in the store's read multiplexers are one
 candidate). The pin registers need to be held beside their SRAM pins in placement before
-the ECO can converge; that is not done.
+the ECO can converge (section 10).
 
 9. Landing check
 ----------------
@@ -424,3 +425,29 @@ in ``signoff/pending`` (utilization 57.9% against 56 +- 1.5%, at 55,359 cells an
 flops). Its function step (lock, design, bench, coverage, mutants) passed in 1,064 s:
 bench 17 of 17, 96.97% of lines and 95.05% of branches, mutants 28 of 30 and 19 of 20 in
 control logic (survivors 23, 28 and 107). The steps took about 35 minutes.
+
+10. SRAM output registers beside their pins
+-------------------------------------------
+
+Two findings explain the far registers. The detailed placer takes a density blockage that
+is not soft as a hard one, so in the rehearsal's legalization the channel rows between the
+mouths took no cell at all: a register set beside its pin there was moved 200 um along the
+row to the channel's end. Without any density blockage the channels fill with other cells,
+and the registers stay 95.7 um away at the median. So the placement stage now puts each
+register that an SRAM output drives alone beside its pin after global placement, in one of
+three rows by its pin's order along the edge, and the density blockages are soft (4e4f4ca).
+At the RTL of ea5e577, with 6 threads, the 352 output nets then read:
+
+=====================================  ===========  ===========  ==========  ==========
+Stage                                  Median (um)  Mean (um)    Max (um)    Over 100
+=====================================  ===========  ===========  ==========  ==========
+Global placement, registers moved      21.6         21.8         25.9        0
+Placement and repair                   23.7         23.9         38.4        0
+=====================================  ===========  ===========  ==========  ==========
+
+Placement's setup estimate read +0.168 ns (rehearsal +0.102 ns). The floorplan check on
+both databases gave the same verdicts as before (utilization open as listed, 12 soft
+blockages), and an early sign-off run on the placed database passed its four checks. The
+placement picture (runs/placed.png, from this build) shows the registers in rows along
+both pin edges of each channel. Global route, the route and the ECO have not yet been run
+with this change.

@@ -136,7 +136,8 @@ Release 1.2, landed so far (RTL, bench, constraints, flow, documents; no signed-
 - Constraints: no case analysis on the BIST's mode bit or `A_BIST_EN`, which change in
   operation; func and mbist are timed alike.
 - Flow: the floorplan holds the core at RTL freeze's side and keeps each payload bank
-  channel at half the placement density between its mouths; the incremental global routes
+  channel at half the placement density between its mouths (a soft blockage); each
+  register that an SRAM output drives goes beside its pin after global placement; the incremental global routes
   after repair allow congestion as the first route does; the placement stage puts the
   revision tie pairs side by side and the spare clusters in, as release 1.1's ECO did; no
   hold delay cell goes on a data pad's output enable, which dir releases; the setup ECO's
@@ -159,9 +160,9 @@ Open for release 1.2:
   against the SRAMs' supply pins: the SRAMs' pin registers had been placed far from their
   pins (output nets of 124 um at the median, against 23 um in release 1.1), and the
   channels had no room for the buffers beside the pins. The buffers now go to the pin's
-  edge, but the pin registers are not yet held beside their SRAM pins, so the flow as it
-  stands is not expected to converge there. No sign-off run was made on a layout of the
-  present RTL. A clean `make signoff` at the release commit takes about six hours at 8 to
+  edge, and the placement stage puts the SRAM output registers beside their pins (23.7 um
+  at the median after placement), but global route, the route and the ECO have not yet
+  been run with that change. No sign-off run was made on a layout of the present RTL. A clean `make signoff` at the release commit takes about six hours at 8 to
   12 threads.
 - Start utilization: the mended RTL (55,359 cells and 11,761 flops at synthesis at commit
   ea5e577) fills 57.9% of the fixed core at the floorplan, over the floorplan check's
