@@ -352,6 +352,7 @@ proc split_leaf {output group} {
     lassign $load iterm load_x load_y
     set x [expr {$x + $load_x}]
     set y [expr {$y + $load_y}]
+    if {[[$iterm getInst] isDoNotTouch]} continue
     $iterm disconnect
     $iterm connect $net
   }
@@ -365,7 +366,8 @@ proc split_leaf {output group} {
 set crossing {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  if {[[$inst getMaster] isBlock]} continue
+  # Spare flops are dont_touch, and their pins cannot be moved
+  if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} continue
   set iterm  [$inst findITerm [get_property $pin lib_pin_name]]
   set driver [[$iterm getNet] getFirstOutput]
   if {$driver eq "NULL"} continue
@@ -475,6 +477,7 @@ for {set round 0} {$round < 5} {incr round} {
       $net setSigType CLOCK
       foreach load $loads {
         set iterm [lindex $load 0]
+        if {[[$iterm getInst] isDoNotTouch]} continue
         $iterm disconnect
         $iterm connect $net
       }
