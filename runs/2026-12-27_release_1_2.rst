@@ -451,3 +451,11 @@ blockages), and an early sign-off run on the placed database passed its four che
 placement picture (runs/placed.png, from this build) shows the registers in rows along
 both pin edges of each channel. Global route, the route and the ECO have not yet been run
 with this change.
+
+With the registers moved, the clock tree stage stopped on ODB-0370 twice: the leaf splits
+across a macro and for slew tried to move pins of dont_touch spare flops. They now leave
+spare cells alone (23f57c3), and the stage then ended on this build's placed database. Its
+report read -0.967 ns of setup (TNS -7.037 ns) and +0.038 ns of hold, against -0.234 ns
+and +0.042 ns in the rehearsal's, so setup after the tree is worse with the registers at
+their pins; the paths were not read. The hold stages, global route, the route and the ECO
+were not run with these changes.

@@ -161,8 +161,9 @@ Open for release 1.2:
   pins (output nets of 124 um at the median, against 23 um in release 1.1), and the
   channels had no room for the buffers beside the pins. The buffers now go to the pin's
   edge, and the placement stage puts the SRAM output registers beside their pins (23.7 um
-  at the median after placement), but global route, the route and the ECO have not yet
-  been run with that change. No sign-off run was made on a layout of the present RTL. A clean `make signoff` at the release commit takes about six hours at 8 to
+  at the median after placement). With it the clock tree stage ended at -0.967 ns of
+  setup in its report (rehearsal -0.234 ns); the hold stages, global route, the route and
+  the ECO have not yet been run with it. No sign-off run was made on a layout of the present RTL. A clean `make signoff` at the release commit takes about six hours at 8 to
   12 threads.
 - Start utilization: the mended RTL (55,359 cells and 11,761 flops at synthesis at commit
   ea5e577) fills 57.9% of the fixed core at the floorplan, over the floorplan check's
