@@ -117,6 +117,11 @@ scheme = "synchroniser"
 from   = ["spi_request_toggle_reg", "spi_response_toggle_reg"]
 reason = "SPI request toggle into core_clk and response toggle into spi_sclk, two-flop synchronizers"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["spi_read_end_toggle_reg"]
+reason = "SPI read frame end toggle into core_clk, two-flop synchronizer, so a payload read steps the address only after edge 48"
+
 # Qualified words
 
 [[crossing]]
@@ -141,8 +146,8 @@ reason = "PHY register read data, loaded with the answer toggle and taken in cor
 
 [[crossing]]
 scheme = "qualified"
-from   = ["sof_frame*", "u_host.uframe_usb*"]
-reason = "downstream microframe number, held for a microframe around its toggle and taken in core_clk once the toggle is synchronized"
+from   = ["sof_frame*", "u_host.uframe_usb*", "u_host.uframe_sof_reg"]
+reason = "downstream microframe number and its SOF flag, held for a microframe around its toggle and taken in core_clk once the toggle is synchronized"
 
 [[crossing]]
 scheme = "qualified"
