@@ -61,6 +61,7 @@ Date        Commit    Stage reached           WNS (ns)     TNS (ns)  Hold      O
 2026-12-28  4f25c9d   global route            -2.766       -265.1    -0.406    994         \-        1.555      2026-12-28_release_1_2_second.rst
 2026-12-28  0a9ba98   global route            -0.723       -6.096    +0.010    0           \-        1.510      2026-12-28_release_1_2_second.rst
 2026-12-28  0a9ba98   route, ECO              +0.050       0.000     +0.005    \-          0         \-         2026-12-28_release_1_2_second.rst
+2026-12-28  b97b7e7   release run, sign-off   +0.075       \-        +0.035    0           3 of 4    1.520      2026-12-28_release_1_2_run.rst
 ==========  ========  ======================  ===========  ========  ========  ==========  ========  =========  ====================================
 
 Area is the standard-cell area at that stage, without the ten SRAMs (0.779 mm2) and pads. The
@@ -150,3 +151,7 @@ database with the rebuffer chains removed. The 4f25c9d row is the second mends' 
 the sweep match of de39abc, with every SRAM's output registers moved; its overflow is the
 first route's. The 0a9ba98 rows have the payload banks' registers moved alone: global route after repair,
 and the ECO's own estimates on the extracted layout with its route's final violation count.
+
+The b97b7e7 row is release 1.2's release run, whose stages ran at 92a0e68 (the same stage
+inputs): setup and hold from sign-off, DRC the items passed (GFil.g, the die's GatPoly
+density, failed), area the final standard-cell area.

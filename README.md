@@ -7,23 +7,20 @@ issued to an external hub through a third ULPI port. A SPI port gives access to 
 registers and runs the memory BIST. The chip is one flat level, `naxos_umb`, with ten
 SRAMs in a 68-pad ring on a 2,540.16 um square die, at 115 MHz.
 
-<img src="runs/routed.png" width="320" alt="naxos_umb, sealed and filled, release 1.1">
+<img src="runs/routed.png" width="320" alt="naxos_umb, sealed and filled, release 1.2">
 <img src="runs/eco_cells.png" width="320" alt="release 1.1's ECO cells on release 1.0's layout">
 
-The pictures are release 1.1's sealed, filled layout from its release run, and the cells
-that its ECO placed on release 1.0's layout: the new logic and its buffers (red), 34 spare
-clusters (blue) and the revision tie cells (green). Release 1.1 is an ECO on release 1.0's
-layout: a read-only `REVISION` register from metal-programmable tie pairs, spare cells for
-metal-only changes, and the fix of a fault that a new bench check found (R16).
-runs/2026-12-26_release_1_1.rst records its passes and its release run, and doc/release.rst
-lists the releases.
+The first picture is the sealed, filled layout of release 1.2's release run
+(runs/2026-12-28_release_1_2_run.rst), which failed one DRC rule. The second shows the cells that release 1.1's ECO
+placed on release 1.0's layout: the new logic and its buffers (red), 34 spare clusters
+(blue) and the revision tie cells (green). doc/release.rst lists the releases.
 
 Release 1.2 mends faults that simulations through the chip's pins found, in the RTL and in
-one constraint, and is laid out as a new run of the whole design. Its RTL, bench, flow and
-documents have landed, with a second set of RTL mends from 28 December. A build of the
-present RTL and flow went through detailed routing and the ECO with no violation left
-(runs/2026-12-28_release_1_2_second.rst), but no sign-off run has judged a layout of it,
-so release 1.2 is not made yet (Status).
+one constraint, and is laid out as a new run of the whole design from the mended RTL. Its
+release run passed every check but one DRC rule, the die's GatPoly density (14.85% against
+15%), with the routing top-layer item open under its 'tool:' row, so release 1.2 is not
+made yet. A fault of high-bandwidth isochronous OUT, which loses packets of an admitted
+stream after a split group, is not mended in it (Status).
 
 ## Releases
 
@@ -35,7 +32,7 @@ command lines give them. `build/` may be a link to a folder elsewhere.
 |---|---|---|---|---|
 | 1.0 | 15a4f13 | `git checkout 15a4f13 && make signoff CPUS=0-9 THREADS=10 OWN_CPUS=10-11` | SIGNOFF OPEN: routing top layer ('tool:' row) | runs/2026-12-26_twelfth_pass.rst |
 | 1.1 | 02bff19 | `git checkout 02bff19 && make signoff CPUS=0-9 THREADS=10 OWN_CPUS=10-12` | SIGNOFF OPEN: routing top layer ('tool:' row); 29 checks pass, every own check passes | runs/2026-12-26_release_1_1.rst |
-| 1.2 | not made | `make signoff` at the release commit, once made | not run | runs/2026-12-27_release_1_2.rst |
+| 1.2 | not made | release run at b97b7e7: `make gds CPUS=0-7 THREADS=8 && make signoff CPUS=0-11 THREADS=12 OWN_CPUS=12-14` | SIGNOFF FAIL: drc GFil.g (GatPoly density 14.85%, minimum 15%); 27 checks pass, routing top layer open ('tool:' row); every own check passes | runs/2026-12-28_release_1_2_run.rst |
 
 From commit 16dc85e to commit ba9a564, `make signoff` builds release 1.1: it first rebuilds
 release 1.0's final database by release 1.0's own stages, whose RTL, scripts and constraints
@@ -166,26 +163,19 @@ Release 1.2, landed so far (RTL, bench, constraints, flow, documents; no signed-
 
 Open for release 1.2:
 
-- Its layout, sign-off run, views and records (runs/2026-12-27_release_1_2.rst and
-  runs/2026-12-28_release_1_2_second.rst). No sign-off run was made on a layout of the
-  present RTL. A clean `make signoff` at the release commit takes about six hours at 8 to
-  12 threads.
-  - The build of 7269308's RTL with the SRAM output registers at their pins had no
-    overflow at global route and routed with no violation, but its ECO route stopped at
-    625 violations after 17 iterations: Metal4 shorts against VDD and VSS at the edges of
-    the descriptor SRAMs, on nets of buffers that repair had put above and below the two
-    macros, whose pins face one 138 um channel.
-  - The build of the second mends' RTL (57,675 cells, 59.0% at the floorplan) with the
-    same placement read -1.188 ns of setup after the clock tree, overflowed 994 gcells of
-    Metal2 in the first global route, in that channel, and ended global route at -2.766
-    ns.
-  - With the payload banks' registers moved alone (0a9ba98), the same RTL read +0.038 ns
-    of setup after the clock tree, had no overflow at global route, and ended global route
-    at -0.723 ns on the release window paths alone (both corners loaded) with hold at
-    +0.010 ns. Its detailed route ended with no violation and no antenna violation, the
-    setup ECO took the extracted layout from -0.285 to +0.050 ns with hold at +0.005 ns
-    or more in its own estimates, and the ECO's route converged to no violation. The
-    final stage, the GDS and sign-off were not run on it.
+- Its sign-off. The release run at b97b7e7 (runs/2026-12-28_release_1_2_run.rst) laid out
+  the present RTL with no routing violation and passed 27 checks: setup +0.075 ns and hold
+  +0.035 ns in every mode and corner, LVS 25 of 25, gate-level bench 24 of 24, mutants 30
+  of 30 and 18 of 20. DRC failed on one rule, GFil.g: the die's GatPoly density was 14.85%
+  against its 15% minimum. Commit df203bc gives GatPoly a larger share of the fill unit,
+  which changes the filled GDS alone, so the next release run rebuilds the GDS and signs
+  it off again. The run's own checks all passed (scan shift with capture, BIST, physical
+  report with a 4.39% hold share, routing layers, shift IR at 0.515% and 0.444%, current
+  density at 51.7% of a limit at worst, four-state simulation).
+- A high-bandwidth isochronous OUT group that the downstream FIFO splits makes its endpoint
+  drop the last packet of every later microframe: the endpoint's cap counts the carried
+  packet, and the group's later packets lose FIFO slots to the other host's periodic
+  entries. This is not mended, and the bench has no case for it yet.
 - Start utilization: the RTL of 4f25c9d (57,076 cells and 12,051 flops at synthesis)
   fills 58.8% of the fixed core at the floorplan, over the floorplan check's 56 +- 1.5%
   (in `signoff/pending`).
@@ -197,20 +187,18 @@ Open for release 1.2:
   5 of 64 windows (8 seeds) read under 90% (lowest 86.9%, downstream); the bench's own seed
   reads 91.9%. The loss is the end of a microframe in which no further transaction may
   start, which the specification's bound does not count.
-- Design review D8 is mended in part: a group can still split when the downstream FIFO
-  fills before its follower's descriptor arrives, and its next packet can then meet the
-  merger's cap. D6's mend leaves one window: a device that clears its toggles on the SETUP
-  rather than on the status stage can meet the other host's transactions with the old
-  toggle before the status stage.
+- D6's mend leaves one window: a device that clears its toggles on the SETUP rather than on
+  the status stage can meet the other host's transactions with the old toggle before the
+  status stage.
 - Back-to-back control transfers of host A to one device go before host B's.
 
 Open, in `signoff/pending` where sign-off judges it:
 
-- routing top layer, for both releases: sign-off counts the 50 signal ports' bond pad
+- routing top layer, for every release: sign-off counts the 50 signal ports' bond pad
   openings on TopMetal2 as signal wires above Metal5 ('tool:' rows, tried again with
-  signoff 1.6d on the rebuilt databases). The routing-layer check stands in: no wire or via
-  of any signal net outside Metal1 to Metal5, and no net at TopMetal2 but the 50 bond pad
-  nets, named in the rows. It is not signed off by the command, so release 1.1's verdict is
+  signoff 1.6d on the rebuilt databases and on release 1.2's run). The routing-layer check
+  stands in: no wire or via of any signal net outside Metal1 to Metal5, and no net at
+  TopMetal2 but the 50 bond pad nets, named in the rows. It is not signed off by the command, so release 1.1's verdict is
   SIGNOFF OPEN, not SIGNOFF PASS.
 
 Known weaknesses: on the RTL and bench of commit 4510e63, sign-off's function checks (a
