@@ -803,11 +803,12 @@ module ulpi_link (
   // ------------------------------------------------------------------
   // The flags below are cleared by the chip reset alone, because they
   // carry the bus state from before a port reset into it. Outside reset
-  // they follow the sequencer. In a port reset a TX CMD stays on the bus
-  // until the PHY takes it or turns the bus, and only then is the packet
-  // ended with FFh and stp. A packet whose TX CMD was already taken gets
-  // FFh at once and stp a cycle later, so that FFh is settled when stp
-  // is sampled. The chip reset releases the bus at once.
+  // they follow the sequencer. In a port reset a TX CMD or data byte
+  // that the PHY has not taken stays on the bus until the PHY takes it
+  // or turns the bus, and only then is the packet ended with FFh and stp.
+  // A packet whose byte on the bus was already taken gets FFh at once and
+  // stp a cycle later, so that FFh is settled when stp is sampled. The
+  // chip reset releases the bus at once.
   logic       cut_command;
   logic       cut_first;
   logic       cut_packet;
@@ -816,21 +817,27 @@ module ulpi_link (
   logic       cut_dir;
   logic       cut_nxt;
   logic [3:0] cut_pid;
+  logic [7:0] cut_byte;
   logic       cut_hold;
+  logic       cut_wait;
   logic       cut_taken;
+  logic       cut_sent;
   logic       abort_hold;
   logic       abort_data;
   logic       abort_stop;
   logic [7:0] abort_byte;
 
   assign cut_hold  = cut_command & ~cut_dir & (cut_first | ~cut_nxt);
+  assign cut_wait  = cut_packet & ~cut_dir & ~cut_nxt;
   assign cut_taken = cut_command & ~cut_dir & ~cut_first & cut_nxt;
+  assign cut_sent  = cut_packet & ~cut_dir & cut_nxt;
 
   always_ff @(posedge usb_clk or negedge chip_rst_n) begin
     if (!chip_rst_n) begin
       cut_dir     <= 1'b0;
       cut_nxt     <= 1'b0;
       cut_pid     <= 4'h0;
+      cut_byte    <= 8'h00;
       cut_command <= 1'b0;
       cut_first   <= 1'b0;
       cut_packet  <= 1'b0;
@@ -846,10 +853,11 @@ module ulpi_link (
       if (reset_hold) begin
         cut_command <= cut_hold;
         cut_first   <= 1'b0;
-        cut_packet  <= 1'b0;
-        cut_stop    <= ~cut_later & (cut_taken | cut_packet);
+        cut_packet  <= cut_wait;
+        cut_stop    <= ~cut_later & ~cut_wait & (cut_taken | cut_packet);
         cut_later   <= 1'b1;
       end else begin
+        cut_byte    <= ulpi_data_out;
         cut_command <= (state_next == BUS_TX_COMMAND) | (state_next == BUS_SOF_COMMAND);
         cut_first   <= start_next;
         cut_packet  <= (state_next == BUS_TX_DATA) | (state_next == BUS_SOF_LOW) | (state_next == BUS_SOF_HIGH);
@@ -859,11 +867,12 @@ module ulpi_link (
     end
   end
 
-  assign abort_hold    = reset_hold & cut_hold;
-  assign abort_data    = reset_hold & ~cut_later & (cut_taken | cut_packet);
-  assign abort_stop    = reset_hold & (cut_stop | (cut_later & cut_taken));
+  assign abort_hold    = reset_hold & (cut_hold | cut_wait);
+  assign abort_data    = reset_hold & ~cut_later & ~cut_wait & (cut_taken | cut_packet);
+  assign abort_stop    = reset_hold & (cut_stop | (cut_later & (cut_taken | cut_sent)));
   assign abort_drive   = abort_hold | abort_data | abort_stop;
-  assign abort_byte    = abort_hold ? (TXCMD_TRANSMIT | {4'h0, cut_pid}) : 8'hFF;
+  assign abort_byte    = cut_hold ? (TXCMD_TRANSMIT | {4'h0, cut_pid}) :
+                         cut_wait ? cut_byte : 8'hFF;
   assign ulpi_data_out = abort_drive ? abort_byte : (nxt_q ? data_taken_q : data_hold_q);
   assign ulpi_stp      = (nxt_q & ~dir_q & stop_q) | (reset_hold & ~abort_hold & ~abort_data);
 
