@@ -138,9 +138,9 @@ cap and is used by the next OUT of that endpoint. Apart from a retry, it is rele
 by a flush of the endpoint or by the host's reset.
 
 An isochronous OUT has no handshake. It is stored when the endpoint is below its cap and a
-buffer is free, and dropped otherwise. Its cap is as many packets as its transactions a
-microframe (context word 0 bits 30:29), or two packets for one transaction of up to 512
-bytes. Every stored packet becomes its own descriptor, without waiting for the endpoint's
+buffer is free, and dropped otherwise. Its cap is twice its transactions a microframe
+(context word 0 bits 30:29) in packets, so that packets carried into the next downstream
+microframe (section 4.4) leave room for those of the next host microframe. Every stored packet becomes its own descriptor, without waiting for the endpoint's
 earlier descriptors to complete.
 
 A stored OUT becomes one descriptor. Downstream it is issued with the device-side toggle,
@@ -404,9 +404,8 @@ endpoints within their caps cannot starve an admitted stream. The amounts are th
 ========================================  =========================================
 Context                                   Buffers kept back
 ========================================  =========================================
-isochronous OUT, packets up to 512 bytes  the larger of 2 and its transactions a
-                                          microframe
-isochronous OUT, packets over 512 bytes   2 x transactions a microframe
+isochronous OUT, packets up to 512 bytes  2 x transactions a microframe
+isochronous OUT, packets over 512 bytes   4 x transactions a microframe
 isochronous IN, packets up to 512 bytes   2 x transactions a microframe
 isochronous IN, packets over 512 bytes    4 x transactions a microframe
 ========================================  =========================================
@@ -431,10 +430,10 @@ of the reserve, and an admitted stream is served also while bulk endpoints withi
 caps hold every buffer below it. A stream that is refused while bulk OUT data fills the
 store can be made valid once that data has been delivered.
 
-A 1,024-byte OUT stream keeps 2 buffers, two 1,024-byte OUT transactions a microframe keep
-4, and two 1,024-byte IN transactions keep 8. Contexts with more than four transactions of
-over 512 bytes between them, or with many small packets, can fit the charge and still need
-more than 12. They then share the 12.
+A 1,024-byte OUT or IN stream keeps 4 buffers, and two 1,024-byte transactions a
+microframe keep 8. Contexts with more than six transactions of
+small packets between them can fit the charge and still need more than 12. They then share
+the 12.
 
 Host reset
 ----------
@@ -539,7 +538,8 @@ be refilled from the SRAM. The merger model's worst case is a retry that lands b
 descriptor enqueued one cycle earlier, which is refilled in three cycles. The merger
 exposes its longest measured loop in ``MERGER_LOOP_MAX``. A measurement starts only
 when the next descriptor is already queued or is the retry itself, and is discarded when
-the FIFO is full or a host reset occurs.
+the FIFO is full, a host reset occurs or an isochronous OUT group's claim (section 5.3)
+holds the selection.
 
 The stalls and bypasses of the merger are only these:
 
@@ -553,6 +553,8 @@ The stalls and bypasses of the merger are only these:
   (section 5.3).
 * The selection runs only while the FIFO has a free entry after the current cycle's
   write, so the FIFO is never written while full.
+* While a host's isochronous OUT group holds its claim, only that host's periodic head is
+  selected.
 * A host reset clears that host's entries from every stage register, the staged heads and
   the FIFO in the cycle it is asserted.
 * Completions are at least 16 core cycles apart (the shortest downstream transaction), so
@@ -569,6 +571,14 @@ transactions in the current downstream microframe is skipped. A descriptor that 
 unsent does not count towards its endpoint's transactions in that microframe. The rest of
 the microframe is filled with bulk and control, round-robin between the hosts. Within a
 host, the bulk ring is served in order.
+
+When the merger's hold on a host's isochronous OUT descriptors ends (section 4.4), that
+host's periodic head takes every free FIFO entry until its group is in the FIFO, and no
+other head is selected meanwhile, because ``usb_host`` sends a packet as MDATA only when
+the next one is already queued. The claim ends at a head of the host that is not an
+isochronous OUT, at one that cannot go in the current microframe, or when the host's
+periodic ring stays empty for 15 core cycles. If both hosts hold a claim, host A's goes
+first.
 
 The conversion of a deadline uses the host's offset against the downstream timer. When
 the offset moves by one microframe at a phase crossing, the converted deadlines of that

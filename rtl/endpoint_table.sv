@@ -168,7 +168,7 @@ module endpoint_table
     logic        setup_request;
     logic        outstanding;
     logic        outstanding_buffer;
-    logic [1:0]  outstanding_more;
+    logic [2:0]  outstanding_more;
     logic        discard;
     // control stage
     logic        stage_started;
@@ -654,8 +654,8 @@ module endpoint_table
   logic        stream_complete;
   logic        working_iso;
   logic        working_iso_out;
-  logic [1:0]  outstanding_count;
-  logic [1:0]  iso_limit;
+  logic [2:0]  outstanding_count;
+  logic [2:0]  iso_limit;
   logic        more_possible;
   logic        status_complete;
   logic        config_busy;
@@ -674,13 +674,14 @@ module endpoint_table
                           & ~(status_hidden & (sweep_control == op_index[1:0])
                               & (op_index[INDEX_BITS-1:2] == '0));
   // The slot holds one stored packet, so a packet waiting there blocks
-  // the next reservation. An isochronous OUT context holds as many packets
-  // as it has transactions a microframe, and at least two buffers.
+  // the next reservation. An isochronous OUT context holds twice its
+  // transactions a microframe, so that packets carried into the next
+  // downstream microframe leave room for the next host microframe's.
   assign working_iso       = working.kind_type == TYPE_ISO;
   assign working_iso_out   = working_iso & ~working.direction;
-  assign outstanding_count = {1'b0, working.outstanding} + working.outstanding_more;
-  assign iso_limit         = (working.per_frame == 2'd3) ? 2'd3
-                           : ((working.per_frame == 2'd2) | ~working.wide) ? 2'd2 : 2'd1;
+  assign outstanding_count = {2'b00, working.outstanding} + working.outstanding_more;
+  assign iso_limit         = (working.per_frame == 2'd3) ? 3'd6
+                           : (working.per_frame == 2'd2) ? 3'd4 : 3'd2;
   assign can_reserve       = ~working.reserved_valid & ~working.halted & ~working.slot_held
                            & (working_iso_out ? (outstanding_count < iso_limit)
                                               : (~working.wide | ~working.outstanding_buffer));
@@ -823,8 +824,8 @@ module endpoint_table
       // downstream completion; a stream packet goes to the packet table
       OP_COMPLETE: begin
         write_back              = engine_write & ~stream_complete;
-        if (working.outstanding_more != 2'd0) begin
-          next.outstanding_more = working.outstanding_more - 2'd1;
+        if (working.outstanding_more != 3'd0) begin
+          next.outstanding_more = working.outstanding_more - 3'd1;
         end else begin
           next.outstanding        = 1'b0;
           next.outstanding_buffer = 1'b0;
@@ -1074,7 +1075,7 @@ module endpoint_table
             next.outstanding              = 1'b1;
             next.outstanding_buffer       = 1'b1;
             if (working.outstanding) begin
-              next.outstanding_more = working.outstanding_more + 2'd1;
+              next.outstanding_more = working.outstanding_more + 3'd1;
             end
             descriptor_next.kind          = KIND_OUT;
             if (working.ping_next) begin
@@ -1946,22 +1947,16 @@ module endpoint_table
   endfunction
 
   // Buffers that an isochronous context keeps back from the pool: an OUT
-  // context its cap, and an IN stream the two intervals that it holds.
+  // context its cap, and an IN stream the two intervals that it holds,
+  // both two microframes of packets.
   function automatic logic [3:0] periodic_need(input logic       is_valid,
                                                input logic [1:0] kind,
-                                               input logic       is_in,
                                                input logic [1:0] count,
                                                input logic       is_wide);
     logic [3:0] packets;
     logic [3:0] need;
     packets = (count == 2'd0) ? 4'd1 : {2'b00, count};
-    if (is_in) begin
-      need = (packets << is_wide) << 1;
-    end else if (is_wide) begin
-      need = packets << 1;
-    end else begin
-      need = (packets < 4'd2) ? 4'd2 : packets;
-    end
+    need     = (packets << is_wide) << 1;
     return (is_valid && kind == TYPE_ISO) ? need : 4'd0;
   endfunction
 
@@ -1970,7 +1965,6 @@ module endpoint_table
   logic [1:0]  new_count;
   logic [10:0] new_packet;
   logic [1:0]  new_kind;
-  logic        new_in;
   logic        new_wide;
   logic        control_misplaced;
   logic [3:0]  need_old;
@@ -1982,7 +1976,6 @@ module endpoint_table
   assign new_count    = config_is_word1 ? config_copy.per_frame : config_value[30:29];
   assign new_packet   = config_is_word1 ? config_value[10:0] : config_copy.max_packet;
   assign new_kind     = config_is_word1 ? config_copy.kind_type : config_value[3:2];
-  assign new_in       = config_is_word1 ? config_copy.direction : config_value[1];
   assign new_wide     = config_is_word1 ? config_wide
                                         : config_copy.wide;
 
@@ -2084,22 +2077,22 @@ module endpoint_table
       cost_old <= periodic_cost(config_copy.valid, config_copy.kind_type[0], config_copy.per_frame,
                                 config_copy.max_packet);
       cost_new <= periodic_cost(new_valid, new_periodic, new_count, new_packet);
-      need_old <= periodic_need(config_copy.valid, config_copy.kind_type, config_copy.direction,
-                                config_copy.per_frame, config_copy.wide);
-      need_new <= periodic_need(new_valid, new_kind, new_in, new_count, new_wide);
+      need_old <= periodic_need(config_copy.valid, config_copy.kind_type, config_copy.per_frame,
+                                config_copy.wide);
+      need_new <= periodic_need(new_valid, new_kind, new_count, new_wide);
     end
   end
 
   // Buffers held, saturating at 3 for an isochronous OUT context with
   // more than one packet of over 512 bytes
-  logic [2:0] held_units;
-  logic [3:0] held_buffers;
+  logic [3:0] held_units;
+  logic [4:0] held_buffers;
   logic [1:0] held_field;
 
-  assign held_units   = {2'b00, config_copy.reserved_valid} + {2'b00, config_copy.slot_held}
-                      + {2'b00, config_copy.outstanding_buffer} + {1'b0, config_copy.outstanding_more};
+  assign held_units   = {3'b000, config_copy.reserved_valid} + {3'b000, config_copy.slot_held}
+                      + {3'b000, config_copy.outstanding_buffer} + {1'b0, config_copy.outstanding_more};
   assign held_buffers = {1'b0, held_units} << config_copy.wide;
-  assign held_field   = (held_buffers > 4'd3) ? 2'd3 : held_buffers[1:0];
+  assign held_field   = (held_buffers > 5'd3) ? 2'd3 : held_buffers[1:0];
 
   always_comb begin
     if (config_is_word1) begin

@@ -249,14 +249,84 @@ module schedule_merger
                              & ~completion_entry.descriptor.spare[0]);
   assign forward       = completion_valid & ~requeue_event;
 
+  // Isochronous OUT group claim
+  // When a host's group is released, usb_host can send a packet as MDATA
+  // only if the next one is already in the FIFO. So the group's packets
+  // take every free entry until the last has been written, ahead of the
+  // other host's periodic heads and of bulk, and no other head fills the
+  // FIFO between them. A head that cannot go in this microframe keeps
+  // its claim but withholds nothing until it can. The claim ends at a
+  // head of the host that is not an isochronous OUT, or when the host's
+  // periodic ring stays empty for CLAIM_WAIT cycles.
+  localparam logic [3:0] CLAIM_WAIT = 4'd15;
+
+  logic [1:0]      group_seen;
+  logic [1:0]      claim;
+  logic [1:0]      claim_taken;
+  logic [1:0][3:0] claim_timer;
+  logic [1:0]      claim_settled;
+  logic [1:0]      claim_end;
+  logic [1:0]      claim_blocked;
+  logic [1:0]      claim_live;
+  logic [1:0]      claim_owner;
+  logic            claim_active;
+
+  assign claim_live   = claim & ~claim_blocked;
+  assign claim_active = claim_live != 2'b00;
+  assign claim_owner  = claim_live[0] ? 2'b01 : claim_live;
+
+  for (genvar h = 0; h < 2; h++) begin : g_claim
+    logic released;
+    logic waiting;
+
+    assign released         = group_seen[h] & ~group_open[h];
+    assign claim_settled[h] = periodic_live[h] & ~head_take[h][PERIODIC] & ~take_delay[h][PERIODIC];
+    assign waiting          = claim_settled[h] & isochronous_out[h];
+    assign claim_blocked[h] = claim_settled[h] & ~converting & (remaining[h][7] | ~limit_ok[h]);
+    assign claim_end[h]     = host_flush[h] | (claim_timer[h] == '0)
+                              | (claim_settled[h] & ~isochronous_out[h] & claim_taken[h]);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        group_seen[h]  <= 1'b0;
+        claim[h]       <= 1'b0;
+        claim_taken[h] <= 1'b0;
+        claim_timer[h] <= '0;
+      end else begin
+        group_seen[h] <= group_open[h] & ~host_flush[h];
+        if (released && !host_flush[h]) begin
+          claim[h]       <= 1'b1;
+          claim_taken[h] <= 1'b0;
+          claim_timer[h] <= CLAIM_WAIT;
+        end else if (claim[h]) begin
+          if (claim_end[h]) begin
+            claim[h] <= 1'b0;
+          end
+          if (head_take[h][PERIODIC] && isochronous_out[h]) begin
+            claim_taken[h] <= 1'b1;
+          end
+          if (head_take[h][PERIODIC] || waiting) begin
+            claim_timer[h] <= CLAIM_WAIT;
+          end else if (claim_timer[h] != '0) begin
+            claim_timer[h] <= claim_timer[h] - 4'd1;
+          end
+        end
+      end
+    end
+  end
+
   for (genvar h = 0; h < 2; h++) begin : g_ready
+    logic withheld;
+
+    assign withheld              = claim_active & ~claim_owner[h];
     assign bulk_live[h]          = head_valid[h][BULK] & valid_delay[h][BULK] & ~host_flush[h];
     assign periodic_live[h]      = head_valid[h][PERIODIC] & valid_delay[h][PERIODIC] & ~host_flush[h];
     assign expire_candidate[h]   = periodic_live[h] & ~head_take[h][PERIODIC] & ~take_delay[h][PERIODIC]
                                    & remaining[h][7] & ~converting;
     assign periodic_candidate[h] = periodic_live[h] & ~remaining[h][7] & limit_ok[h] & ~converting;
-    assign periodic_ready[h]     = periodic_candidate[h] & ~head_take[h][PERIODIC] & ~take_delay[h][PERIODIC];
-    assign bulk_ready[h]         = bulk_live[h] & ~head_take[h][BULK] & ~take_delay[h][BULK];
+    assign periodic_ready[h]     = periodic_candidate[h] & ~head_take[h][PERIODIC] & ~take_delay[h][PERIODIC]
+                                   & ~withheld;
+    assign bulk_ready[h]         = bulk_live[h] & ~head_take[h][BULK] & ~take_delay[h][BULK] & ~claim_active;
   end
 
   always_comb begin
@@ -523,7 +593,7 @@ module schedule_merger
   assign bulk_retry   = requeue_event & ~completion_entry.descriptor.periodic;
   assign loop_end     = fifo_write & ~early_pick;
   assign loop_start   = completion_valid & (bulk_retry | ~abandon);
-  assign loop_blocked = loop_retry ? (host_flush[loop_host] | ~bulk_room) : abandon;
+  assign loop_blocked = (loop_retry ? (host_flush[loop_host] | ~bulk_room) : abandon) | (claim_active & ~write_pick);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
