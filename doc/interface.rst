@@ -103,10 +103,9 @@ Port                        Value in reset
 ==========================  ============================================================
 
 A packet that a port is sending when a host or downstream reset starts is first ended
-with a ULPI transmit abort, then the bus is released. A TX CMD or data byte that the PHY
-has not yet taken stays on the bus until ``nxt``, and FFh with ``stp`` follows in the next
-cycle. When the PHY took the byte on the bus in the cycle before the reset started, the
-link drives FFh at once and raises ``stp`` one usb_clk cycle later. A reset that starts before a TX CMD is driven sends
+with a ULPI transmit abort, then the bus is released. The TX CMD or data byte on the bus
+when the reset starts stays there until the PHY takes it with ``nxt``, and FFh with ``stp``
+follows in the next cycle. A reset that starts before a TX CMD is driven sends
 nothing. The chip reset releases the bus at once.
 
 In test mode the ``ulpi_a_data`` enables are forced off and the ``ulpi_b_data`` enables

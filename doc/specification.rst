@@ -925,13 +925,12 @@ reset, so neither side sees a half-reset pointer.
 
 A packet that a port is sending when a host or downstream reset starts is ended with a
 ULPI transmit abort (``stp`` high while the data bus reads FFh). The far end receives a
-damaged packet, which USB 2.0 treats as no response. A TX CMD or data byte that is on the
-bus when the reset starts and that the PHY has not taken stays there until the PHY takes it
-with ``nxt``, as ULPI 1.1 requires of every byte, and the abort follows in the next cycle.
-If the PHY raises ``dir`` instead, the byte is dropped, and a TX CMD dropped so or a reset
-that starts before a TX CMD is driven sends nothing. When the PHY took the byte on the bus
-in the cycle before the reset started, the link drives FFh at once and raises ``stp`` one
-usb_clk cycle later. An abort can occur only from the start of the reset until
+damaged packet, which USB 2.0 treats as no response. The TX CMD or data byte that is on
+the bus when the reset starts, at any point of a usb_clk cycle, stays there until the PHY
+takes it with ``nxt``, as ULPI 1.1 requires of every byte, and the abort follows in the next
+cycle. If the PHY raises ``dir`` instead, the byte is dropped. A reset that starts before a
+TX CMD is driven sends nothing, and one that starts in the ``stp`` cycle of a packet leaves
+that packet ended normally. An abort can occur only from the start of the reset until
 the end of its minimum length or of its hold, whichever is later. The chip reset clears
 the links' state as at power-up, so it releases every data bus at once with ``stp`` high
 and sends no abort.

@@ -803,78 +803,64 @@ module ulpi_link (
   // ------------------------------------------------------------------
   // The flags below are cleared by the chip reset alone, because they
   // carry the bus state from before a port reset into it. Outside reset
-  // they follow the sequencer. In a port reset a TX CMD or data byte
-  // that the PHY has not taken stays on the bus until the PHY takes it
-  // or turns the bus, and only then is the packet ended with FFh and stp.
-  // A packet whose byte on the bus was already taken gets FFh at once and
-  // stp a cycle later, so that FFh is settled when stp is sampled. The
-  // chip reset releases the bus at once.
-  logic       cut_command;
-  logic       cut_first;
-  logic       cut_packet;
+  // they hold both candidates for the byte on the bus and the registered
+  // nxt that picks one, as the pins do. A port reset can start anywhere
+  // in a cycle, so the byte that the bus shows then, a TX CMD or a data
+  // byte, stays on the bus until the PHY takes it with nxt, and FFh with
+  // stp follows in the next cycle. A stop cycle ends its packet as it is,
+  // a PHY that turns the bus drops the byte, and a reset that starts
+  // before a TX CMD is driven sends nothing. The chip reset releases the
+  // bus at once.
+  logic       cut_sending;
+  logic       cut_select;
+  logic [7:0] cut_taken_byte;
+  logic [7:0] cut_held_byte;
   logic       cut_stop;
   logic       cut_later;
   logic       cut_dir;
   logic       cut_nxt;
-  logic [3:0] cut_pid;
-  logic [7:0] cut_byte;
-  logic       cut_hold;
-  logic       cut_wait;
-  logic       cut_taken;
-  logic       cut_sent;
+  logic       cut_open;
   logic       abort_hold;
-  logic       abort_data;
   logic       abort_stop;
-  logic [7:0] abort_byte;
 
-  assign cut_hold  = cut_command & ~cut_dir & (cut_first | ~cut_nxt);
-  assign cut_wait  = cut_packet & ~cut_dir & ~cut_nxt;
-  assign cut_taken = cut_command & ~cut_dir & ~cut_first & cut_nxt;
-  assign cut_sent  = cut_packet & ~cut_dir & cut_nxt;
+  assign cut_open    = cut_sending & ~(cut_select & cut_stop) & ~cut_dir;
+  assign abort_hold  = reset_hold & cut_open & ~(cut_later & cut_nxt);
+  assign abort_stop  = reset_hold & cut_open & cut_later & cut_nxt;
+  assign abort_drive = abort_hold | abort_stop;
 
   always_ff @(posedge usb_clk or negedge chip_rst_n) begin
     if (!chip_rst_n) begin
-      cut_dir     <= 1'b0;
-      cut_nxt     <= 1'b0;
-      cut_pid     <= 4'h0;
-      cut_byte    <= 8'h00;
-      cut_command <= 1'b0;
-      cut_first   <= 1'b0;
-      cut_packet  <= 1'b0;
-      cut_stop    <= 1'b0;
-      cut_later   <= 1'b0;
+      cut_dir        <= 1'b0;
+      cut_nxt        <= 1'b0;
+      cut_sending    <= 1'b0;
+      cut_select     <= 1'b0;
+      cut_taken_byte <= 8'h00;
+      cut_held_byte  <= 8'h00;
+      cut_stop       <= 1'b0;
+      cut_later      <= 1'b0;
     end else begin
       cut_dir <= dir_in;
       cut_nxt <= nxt_in;
-      if (start_next) begin
-        cut_pid <= data_hold[3:0];
-      end
-
       if (reset_hold) begin
-        cut_command <= cut_hold;
-        cut_first   <= 1'b0;
-        cut_packet  <= cut_wait;
-        cut_stop    <= ~cut_later & ~cut_wait & (cut_taken | cut_packet);
+        cut_sending <= abort_hold;
         cut_later   <= 1'b1;
       end else begin
-        cut_byte    <= ulpi_data_out;
-        cut_command <= (state_next == BUS_TX_COMMAND) | (state_next == BUS_SOF_COMMAND);
-        cut_first   <= start_next;
-        cut_packet  <= (state_next == BUS_TX_DATA) | (state_next == BUS_SOF_LOW) | (state_next == BUS_SOF_HIGH);
-        cut_stop    <= 1'b0;
-        cut_later   <= 1'b0;
+        cut_sending    <= (state_next == BUS_TX_COMMAND) | (state_next == BUS_TX_DATA)
+                          | (state_next == BUS_SOF_COMMAND) | (state_next == BUS_SOF_LOW)
+                          | (state_next == BUS_SOF_HIGH);
+        cut_select     <= nxt_in;
+        cut_taken_byte <= data_taken;
+        cut_held_byte  <= data_hold;
+        cut_stop       <= stop_taken;
+        cut_later      <= 1'b0;
       end
     end
   end
 
-  assign abort_hold    = reset_hold & (cut_hold | cut_wait);
-  assign abort_data    = reset_hold & ~cut_later & ~cut_wait & (cut_taken | cut_packet);
-  assign abort_stop    = reset_hold & (cut_stop | (cut_later & (cut_taken | cut_sent)));
-  assign abort_drive   = abort_hold | abort_data | abort_stop;
-  assign abort_byte    = cut_hold ? (TXCMD_TRANSMIT | {4'h0, cut_pid}) :
-                         cut_wait ? cut_byte : 8'hFF;
-  assign ulpi_data_out = abort_drive ? abort_byte : (nxt_q ? data_taken_q : data_hold_q);
-  assign ulpi_stp      = (nxt_q & ~dir_q & stop_q) | (reset_hold & ~abort_hold & ~abort_data);
+  assign ulpi_data_out = abort_stop  ? 8'hFF
+                       : abort_hold ? (cut_select ? cut_taken_byte : cut_held_byte)
+                       : (nxt_q ? data_taken_q : data_hold_q);
+  assign ulpi_stp      = (nxt_q & ~dir_q & stop_q) | (reset_hold & ~abort_hold);
 
   always_ff @(posedge usb_clk or negedge usb_rst_n) begin
     if (!usb_rst_n) begin
