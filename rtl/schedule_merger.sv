@@ -255,7 +255,8 @@ module schedule_merger
   // take every free entry until the last has been written, ahead of the
   // other host's periodic heads and of bulk, and no other head fills the
   // FIFO between them. A head that cannot go in this microframe keeps
-  // its claim but withholds nothing until it can. The claim ends at a
+  // its claim but withholds nothing until it can, seen a cycle late to
+  // keep the test off the selection path. The claim ends at a
   // head of the host that is not an isochronous OUT, or when the host's
   // periodic ring stays empty for CLAIM_WAIT cycles.
   localparam logic [3:0] CLAIM_WAIT = 4'd15;
@@ -267,11 +268,12 @@ module schedule_merger
   logic [1:0]      claim_settled;
   logic [1:0]      claim_end;
   logic [1:0]      claim_blocked;
+  logic [1:0]      claim_blocked_q;
   logic [1:0]      claim_live;
   logic [1:0]      claim_owner;
   logic            claim_active;
 
-  assign claim_live   = claim & ~claim_blocked;
+  assign claim_live   = claim & ~claim_blocked_q;
   assign claim_active = claim_live != 2'b00;
   assign claim_owner  = claim_live[0] ? 2'b01 : claim_live;
 
@@ -288,12 +290,14 @@ module schedule_merger
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        group_seen[h]  <= 1'b0;
-        claim[h]       <= 1'b0;
-        claim_taken[h] <= 1'b0;
-        claim_timer[h] <= '0;
+        group_seen[h]      <= 1'b0;
+        claim_blocked_q[h] <= 1'b0;
+        claim[h]           <= 1'b0;
+        claim_taken[h]     <= 1'b0;
+        claim_timer[h]     <= '0;
       end else begin
-        group_seen[h] <= group_open[h] & ~host_flush[h];
+        group_seen[h]      <= group_open[h] & ~host_flush[h];
+        claim_blocked_q[h] <= claim_blocked[h];
         if (released && !host_flush[h]) begin
           claim[h]       <= 1'b1;
           claim_taken[h] <= 1'b0;
