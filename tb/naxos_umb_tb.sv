@@ -1597,6 +1597,7 @@ module naxos_umb_tb;
     sof_after_release();
     late_answer_resets();
     held_command_resets();
+    held_byte_resets();
   endtask
 
   // ------------------------------------------------------------------

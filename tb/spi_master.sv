@@ -13,6 +13,7 @@ module spi_master (
 
   localparam realtime HALF_PERIOD = 50ns;
   localparam realtime FRAME_GAP   = 200ns;
+  localparam realtime POLL_PERIOD = 20ns;
 
   int      frames = 0;
   int      violations = 0;
@@ -58,7 +59,7 @@ module spi_master (
     forever begin
       logic [47:0] shift_out;
       logic [47:0] shift_in;
-      while (!request_pending) #20ns;
+      while (!request_pending) #(POLL_PERIOD);
       shift_out = {request_read, request_address, 8'h00, request_wdata};
       shift_in = '0;
       if ($realtime < last_end + FRAME_GAP) #(last_end + FRAME_GAP - $realtime);
@@ -92,6 +93,14 @@ module spi_master (
       completed++;
     end
   end
+
+  // Edge 48 of a frame asked for at time request with the master idle. The request is
+  // seen at the next poll, and the polls run from the end of the last frame.
+  function automatic realtime edge48_time(realtime request);
+    realtime start = last_end + POLL_PERIOD * $ceil((request - last_end) / POLL_PERIOD);
+    if (start < last_end + FRAME_GAP) start = last_end + FRAME_GAP;
+    return start + HALF_PERIOD + 47 * 2 * HALF_PERIOD;
+  endfunction
 
   task automatic read(logic [6:0] address, output logic [31:0] rdata);
     frame(1'b1, address, 32'h0, rdata);

@@ -77,6 +77,12 @@ module ulpi_phy_model (
   int           register_wait = 0;
   longint       command_seen_cycle = -1;
 
+  // Transmit nxt placed by a case: low from stall_from to stall_until, and any cycle
+  // listed in forced_nxt takes the value given there
+  longint       stall_from = -1;
+  longint       stall_until = -1;
+  bit           forced_nxt[longint];
+
   // A packet that waits takes the bus from a register command not yet taken
   bit           preempt_register = 0;
   longint       register_preemptions = 0;
@@ -281,7 +287,9 @@ module ulpi_phy_model (
             else current.bytes.push_back(sampled_data);
             line_byte();
           end
-          next_nxt = throttle ? (random_range(0, 7) != 0) : 1'b1;
+          if (forced_nxt.exists(cycle)) next_nxt = forced_nxt[cycle];
+          else if (stall_from >= 0 && cycle >= stall_from && cycle <= stall_until) next_nxt = 1'b0;
+          else next_nxt = throttle ? (random_range(0, 7) != 0) : 1'b1;
         end
       end
 
