@@ -812,6 +812,7 @@
     periodic_beside_full_store();
     bus_reset_expiry();
     groups_beside_bulk();
+    split_groups();
   endtask
 
   // ------------------------------------------------------------------

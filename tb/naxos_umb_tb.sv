@@ -2624,6 +2624,7 @@ module naxos_umb_tb;
   `include "link_cases.svh"
   `include "control_cases.svh"
   `include "store_cases.svh"
+  `include "split_group_cases.svh"
   `include "mutant_cases.svh"
 
   bit configured = 0;
