@@ -1,5 +1,5 @@
 // ------------------------------------------------------------------
-// mutant_cases.svh    Bench cases of reserve, stream and slot rules
+// mutant_cases.svh    Bench cases of reserve, stream, slot and claim rules
 // ------------------------------------------------------------------
 
   // ------------------------------------------------------------------
@@ -173,4 +173,143 @@
           $sformatf("%s: device endpoint %0d.3 received %0d of %0d isochronous OUT packets sent while the streams held the whole reserve; a packet is stored when its endpoint is below its cap and a buffer is free, below the reserve when the reserve has no room (specification, OUT transfers and Periodic reserve)",
                     where, FULL_RESERVE_DEVICE, sink.accepted - accepted, FULL_RESERVE_MICROFRAMES));
     wait_stream(0, 3, 100us);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Selection order after host B's isochronous OUT group
+  // ------------------------------------------------------------------
+
+  localparam int      CLAIM_DEVICE_A = 38;
+  localparam int      CLAIM_DEVICE_B = 54;
+  localparam realtime CLAIM_PHASE    = 60us;
+  localparam realtime CLAIM_LATE     = 75us;
+
+  // Packets of one host microframe, interrupt OUT only in the second
+  task automatic claim_sender(int host, int microframe);
+    byte unsigned payload[$];
+    int           result;
+    if (host == 0) begin
+      make_payload(0, 1, sequence_out[0][1], 64, payload);
+      sequence_out[0][1]++;
+      expected_out(0, 1, payload);
+      host_iso_out(0, 1, payload);
+      return;
+    end
+    send_group(1, 1, 2, 76);
+    if (microframe == 0) return;
+    for (int endpoint = 2; endpoint <= 3; endpoint++) begin
+      make_payload(1, endpoint, sequence_out[1][endpoint], 64, payload);
+      host_bulk_out(1, endpoint, payload, result);
+      check(result == RESULT_ACK || result == RESULT_NYET,
+            $sformatf("selection after host B's group: host B interrupt OUT to endpoint %0d answered %s, ACK expected with the store empty",
+                      endpoint, result_name(result)));
+      if (result == RESULT_ACK || result == RESULT_NYET) begin
+        expected_out(1, endpoint, payload);
+        sequence_out[1][endpoint]++;
+      end
+    end
+  endtask
+
+  // Host SOFs 60 us after the downstream SOF. Late in one host microframe host B sends a
+  // group of two 76-byte isochronous OUT packets and host A one 64-byte packet, which use
+  // both endpoints' transactions of downstream microframe M. Early in the next, still in M,
+  // both send the same again and host B adds interrupt OUT packets to devices 55 and 56,
+  // which queue behind its group, so all of them wait for M + 1. There host B's group goes
+  // first. Host A's packet is due in M + 1 and host B's interrupt OUT packets in M + 2, so
+  // host A's must go ahead of the one to device 56. The one to device 55 ends the group's
+  // claim and can be taken as the claim ends, so its place is not checked.
+  task automatic order_after_group_b();
+    string  where = "selection after host B's isochronous OUT group";
+    bit     taken[4];
+    bit     watching = 1'b1;
+    int     addresses[$];
+    longint microframes[$];
+    int     first_count = 0;
+    int     second[$];
+    int     place_a = -1;
+    int     place_b = -1;
+    string  seen = "";
+    longint sofs;
+    step = "Selection order after host B's isochronous OUT group";
+    watchdog_limit = $realtime + 3ms;
+
+    // Both hosts reset and locked again at the phase
+    sofs = device.sof_count;
+    while (device.sof_count == sofs) @(posedge usb_clk);
+    host_a.start_sof(host_a.frame + 11'd1, 3'd0, 0.0, CLAIM_PHASE);
+    host_b.start_sof(host_b.frame + 11'd1, 3'd0, 0.0, CLAIM_PHASE);
+    for (int host = 0; host < 2; host++) begin
+      host_reset(host, 1'b0, where);
+      new_session(host);
+      forget_contexts(host, 0, 15);
+    end
+    wait_locked();
+
+    admit_context(0, 1, TYPE_ISOCHRONOUS, 1'b0, 1, CLAIM_DEVICE_A, 1, 64, 0, 1, where, taken[0]);
+    admit_context(1, 1, TYPE_ISOCHRONOUS, 1'b0, 1, CLAIM_DEVICE_B, 1, 76, 0, 2, where, taken[1]);
+    admit_context(1, 2, TYPE_INTERRUPT, 1'b0, 2, CLAIM_DEVICE_B + 1, 1, 64, 0, 1, where, taken[2]);
+    admit_context(1, 3, TYPE_INTERRUPT, 1'b0, 3, CLAIM_DEVICE_B + 2, 1, 64, 0, 1, where, taken[3]);
+    check(taken[0] && taken[1] && taken[2] && taken[3],
+          $sformatf("%s: contexts refused (host A isochronous OUT %0d, host B isochronous OUT %0d, interrupt OUT %0d and %0d taken), all four expected",
+                    where, taken[0], taken[1], taken[2], taken[3]));
+
+    fork
+      begin
+        fork
+          for (int microframe = 0; microframe < 2; microframe++) begin
+            host_wait_sof(0);
+            if (microframe == 0) #(CLAIM_LATE);
+            claim_sender(0, microframe);
+          end
+          for (int microframe = 0; microframe < 2; microframe++) begin
+            host_wait_sof(1);
+            if (microframe == 0) #(CLAIM_LATE);
+            claim_sender(1, microframe);
+          end
+        join
+        repeat (3) @(device.sof_count);
+        watching = 1'b0;
+      end
+
+      // OUT tokens of the case's devices and their downstream microframes
+      begin
+        longint tokens = device.tokens;
+        while (watching) begin
+          @(posedge ulpi_d_clk);
+          if (device.tokens != tokens) begin
+            tokens = device.tokens;
+            if (device.last_token_pid == PID_OUT
+                && device.last_token_address inside {CLAIM_DEVICE_A, CLAIM_DEVICE_B, CLAIM_DEVICE_B + 1, CLAIM_DEVICE_B + 2}) begin
+              addresses.push_back(device.last_token_address);
+              microframes.push_back(device.microframe_index);
+            end
+          end
+        end
+      end
+    join
+
+    foreach (addresses[i]) begin
+      string gap = " ";
+      if (microframes[i] == microframes[0]) first_count++;
+      else if (microframes[i] == microframes[0] + 1) second.push_back(addresses[i]);
+      if (i == 0) gap = "";
+      else if (microframes[i] != microframes[i - 1]) gap = " | ";
+      seen = $sformatf("%s%s%0d", seen, gap, addresses[i]);
+    end
+    foreach (second[i]) begin
+      if (second[i] == CLAIM_DEVICE_A) place_a = i;
+      if (second[i] == CLAIM_DEVICE_B + 2) place_b = i;
+    end
+    $display("%s: OUT tokens by downstream microframe %s", where, seen);
+
+    check(first_count == 3 && second.size() == 5 && addresses.size() == 8,
+          $sformatf("%s: OUT tokens to devices %0d and %0d to %0d by downstream microframe %s; host B's second group, host A's second packet and host B's interrupt OUT packets wait together for the next microframe, since both isochronous endpoints have had their transactions (specification, Selection order)",
+                    where, CLAIM_DEVICE_A, CLAIM_DEVICE_B, CLAIM_DEVICE_B + 2, seen));
+    check(second.size() == 5 && second[0] == CLAIM_DEVICE_B && second[1] == CLAIM_DEVICE_B && place_a >= 0 && place_a < place_b,
+          $sformatf("%s: OUT tokens by downstream microframe %s; host B's group goes first, then host A's packet due in this microframe ahead of host B's interrupt OUT to device %0d due in the next, because the group's claim has ended and the oldest deadline goes first (specification, Selection order)",
+                    where, seen, CLAIM_DEVICE_B + 2));
+
+    wait_drained(300us, where);
+    wait_stream(0, 1, 100us);
+    for (int endpoint = 1; endpoint <= 3; endpoint++) wait_stream(1, endpoint, 100us);
   endtask

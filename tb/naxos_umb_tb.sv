@@ -2430,6 +2430,7 @@ module naxos_umb_tb;
     expect_no_timeouts("periodic");
     periodic_store_cases();
     out_beside_full_reserve();
+    order_after_group_b();
   endtask
 
   // ------------------------------------------------------------------
