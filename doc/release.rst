@@ -169,3 +169,40 @@ its pair to the other, as the router drew it, so a metal-only revision changes t
 there, not one. The fill stays fill cells alone, although the decap trial found the kit's
 decap cells clean after routing, because the whole DRC deck has not been run on a
 decap-filled die.
+
+Release 1.2
+===========
+
+Contents
+--------
+
+Release 1.2 is a new layout of the whole design from the mended RTL, on the die, pad ring
+and core of release 1.0. It mends the faults that simulations through the chip's pins
+found after release 1.1, among them the control, bulk and isochronous transfer rules, the
+pool reserve for admitted isochronous streams, the MDATA sequences of high-bandwidth
+isochronous OUT and the ULPI transmit abort on a port reset, and removes the case analysis
+on the BIST's mode bit, so that func and mbist are timed alike. ``REVISION`` reads
+0x00000020 (base layer 2). The README's status section lists the mends.
+
+Release 1.2 is not made. Its two release runs are recorded in the run records "Release 1.2:
+the release run" and "Release 1.2: the last mends and their layout". The first laid out the
+RTL before the last mends and failed DRC on the die's GatPoly density (14.85% against 15%).
+The second laid out the RTL with every mend, stages at commit 66ee342 and sign-off at
+fcb69fd, with no routing or antenna violation:
+
+==================================  ====================  =====================  =====================
+Figure                              Target                First run (b97b7e7)    Second run (fcb69fd)
+==================================  ====================  =====================  =====================
+Sign-off verdict                    SIGNOFF PASS          SIGNOFF FAIL (drc)     SIGNOFF FAIL (slack)
+Setup, worst slack at slow          0 ns or more          +0.075 ns              -0.146 ns, one path
+Hold, worst slack at every corner   0 ns or more          +0.035 ns              +0.045 ns
+DRC and LVS                         clean                 3 of 4, 25 of 25       3 of 3, 25 of 25
+Gate-level bench                    every run             24 of 24               24 of 24
+Mutants                             26 of 30, 14 of 20    30 of 30, 18 of 20     29 of 30, 18 of 20
+Hold buffer share                   under 8%              4.39%                  4.75%
+Static drop, shift, 1.25 x load     2% per rail           VDD 0.515%,            VDD 0.534%,
+                                                          VSS 0.444%             VSS 0.451%
+Power, workload                     by group              126.99 mW              126.88 mW
+==================================  ====================  =====================  =====================
+
+Neither layout is a release, and no signed-off layout holds the release 1.2 mends.

@@ -62,6 +62,10 @@ Date        Commit    Stage reached           WNS (ns)     TNS (ns)  Hold      O
 2026-12-28  0a9ba98   global route            -0.723       -6.096    +0.010    0           \-        1.510      2026-12-28_release_1_2_second.rst
 2026-12-28  0a9ba98   route, ECO              +0.050       0.000     +0.005    \-          0         \-         2026-12-28_release_1_2_second.rst
 2026-12-28  b97b7e7   release run, sign-off   +0.075       \-        +0.035    0           3 of 4    1.520      2026-12-28_release_1_2_run.rst
+2026-12-29  b584365   global route, stopped   -1.299       -20.13    -0.185    37          \-        1.523      2026-12-29_release_1_2_mends.rst
+2026-12-29  66ee342   global route            -0.568       -4.311    +0.048    0           \-        1.536      2026-12-29_release_1_2_mends.rst
+2026-12-29  66ee342   route, ECO              +0.073       0.000     +0.017    \-          0         \-         2026-12-29_release_1_2_mends.rst
+2026-12-29  fcb69fd   release run, sign-off   -0.146       \-        +0.045    0           3 of 3    1.545      2026-12-29_release_1_2_mends.rst
 ==========  ========  ======================  ===========  ========  ========  ==========  ========  =========  ====================================
 
 Area is the standard-cell area at that stage, without the ten SRAMs (0.779 mm2) and pads. The
@@ -155,3 +159,8 @@ and the ECO's own estimates on the extracted layout with its route's final viola
 The b97b7e7 row is release 1.2's release run, whose stages ran at 92a0e68 (the same stage
 inputs): setup and hold from sign-off, DRC the items passed (GFil.g, the die's GatPoly
 density, failed), area the final standard-cell area.
+
+The fcb69fd row is release 1.2's second release run, whose stages ran at 66ee342 (the same
+stage inputs): setup and hold from sign-off (setup on one path, in func and mbist at slow),
+area the final standard-cell area. The b584365 row's global route was stopped in its
+detailed route when the abort mend was superseded.

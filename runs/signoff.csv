@@ -43,19 +43,19 @@ naxos_umb-1.2,bench_downstream_sofs,21
 naxos_umb-1.2,bench_merger_cycles,4
 naxos_umb-1.2,bench_payload_wait_cycles,2
 naxos_umb-1.2,bench_periodic_worst_clocks,4180
-naxos_umb-1.2,bench_port_rate_pct,91.9
-naxos_umb-1.2,bench_window_end_ns,754737
+naxos_umb-1.2,bench_port_rate_pct,90.1
+naxos_umb-1.2,bench_window_end_ns,727837
 naxos_umb-1.2,bench_window_start_ns,580937
-naxos_umb-1.2,cell_area_um2,1.52019e+06
+naxos_umb-1.2,cell_area_um2,1.54517e+06
 naxos_umb-1.2,core_area_um2,3.29205e+06
 naxos_umb-1.2,die_area_um2,6.45241e+06
-naxos_umb-1.2,excepted_endpoints,128423
+naxos_umb-1.2,excepted_endpoints,129667
 naxos_umb-1.2,exceptions,14
-naxos_umb-1.2,hold_slack_ns,0.034686
-naxos_umb-1.2,max_delays_ns,156.226
+naxos_umb-1.2,hold_slack_ns,0.045195
+naxos_umb-1.2,max_delays_ns,156.338
 naxos_umb-1.2,period_ns,8.695
-naxos_umb-1.2,power_mw,126.985
-naxos_umb-1.2,setup_slack_ns,0.075484
-naxos_umb-1.2,synth_cells,57126
-naxos_umb-1.2,timed_endpoints,103642
-naxos_umb-1.2,wire_length_um,5.96528e+06
+naxos_umb-1.2,power_mw,126.875
+naxos_umb-1.2,setup_slack_ns,-0.146393
+naxos_umb-1.2,synth_cells,57337
+naxos_umb-1.2,timed_endpoints,104387
+naxos_umb-1.2,wire_length_um,6.07989e+06

@@ -10,17 +10,18 @@ SRAMs in a 68-pad ring on a 2,540.16 um square die, at 115 MHz.
 <img src="runs/routed.png" width="320" alt="naxos_umb, sealed and filled, release 1.2">
 <img src="runs/eco_cells.png" width="320" alt="release 1.1's ECO cells on release 1.0's layout">
 
-The first picture is the sealed, filled layout of release 1.2's release run
-(runs/2026-12-28_release_1_2_run.rst), which failed one DRC rule. The second shows the cells that release 1.1's ECO
+The first picture is the sealed, filled layout of release 1.2's second release run
+(runs/2026-12-29_release_1_2_mends.rst), which failed sign-off on one setup path. The second shows the cells that release 1.1's ECO
 placed on release 1.0's layout: the new logic and its buffers (red), 34 spare clusters
 (blue) and the revision tie cells (green). doc/release.rst lists the releases.
 
 Release 1.2 mends faults that simulations through the chip's pins found, in the RTL and in
 one constraint, and is laid out as a new run of the whole design from the mended RTL. Its
-release run passed every check but one DRC rule, the die's GatPoly density (14.85% against
-15%), with the routing top-layer item open under its 'tool:' row, so release 1.2 is not
-made yet. A fault of high-bandwidth isochronous OUT, which loses packets of an admitted
-stream after a split group, is not mended in it (Status).
+second release run laid out the RTL with every mend (stages at commit 66ee342, sign-off
+at fcb69fd) with no routing violation, but sign-off failed on one setup path (-0.146 ns in func and mbist at slow), with the routing
+top-layer item open under its 'tool:' row. Release 1.2 is therefore not made, and no
+signed-off layout holds any of its mends; the last finished layout is that run's. The
+port throughput target is not met (Status).
 
 ## Releases
 
@@ -32,7 +33,8 @@ command lines give them. `build/` may be a link to a folder elsewhere.
 |---|---|---|---|---|
 | 1.0 | 15a4f13 | `git checkout 15a4f13 && make signoff CPUS=0-9 THREADS=10 OWN_CPUS=10-11` | SIGNOFF OPEN: routing top layer ('tool:' row) | runs/2026-12-26_twelfth_pass.rst |
 | 1.1 | 02bff19 | `git checkout 02bff19 && make signoff CPUS=0-9 THREADS=10 OWN_CPUS=10-12` | SIGNOFF OPEN: routing top layer ('tool:' row); 29 checks pass, every own check passes | runs/2026-12-26_release_1_1.rst |
-| 1.2 | not made | release run at b97b7e7: `make gds CPUS=0-7 THREADS=8 && make signoff CPUS=0-11 THREADS=12 OWN_CPUS=12-14` | SIGNOFF FAIL: drc GFil.g (GatPoly density 14.85%, minimum 15%); 27 checks pass, routing top layer open ('tool:' row); every own check passes | runs/2026-12-28_release_1_2_run.rst |
+| 1.2 | not made | first release run at b97b7e7: `make gds CPUS=0-7 THREADS=8 && make signoff CPUS=0-11 THREADS=12 OWN_CPUS=12-14` | SIGNOFF FAIL: drc GFil.g (GatPoly density 14.85%, minimum 15%); 27 checks pass, routing top layer open ('tool:' row); every own check passes | runs/2026-12-28_release_1_2_run.rst |
+| 1.2 | not made | second release run, stages at 66ee342, sign-off at fcb69fd: `git checkout 66ee342 && make gds CPUS=0-7 THREADS=8 && git checkout fcb69fd && make signoff CPUS=0-11 THREADS=12 OWN_CPUS=12-14` | SIGNOFF FAIL: slack (setup -0.146 ns on one path, func and mbist at slow); 27 checks pass, among them DRC, LVS and gate-level bench; routing top layer open ('tool:' row); every own check passes | runs/2026-12-29_release_1_2_mends.rst |
 
 From commit 16dc85e to commit ba9a564, `make signoff` builds release 1.1: it first rebuilds
 release 1.0's final database by release 1.0's own stages, whose RTL, scripts and constraints
@@ -157,36 +159,42 @@ Release 1.2, landed so far (RTL, bench, constraints, flow, documents; no signed-
 - Own checks: the routing-layer check judges the final layout in `make signoff` and fails
   on a TopMetal1 wire (it had never judged a wire before), and the hold share counts the
   hold stages' delay cells too.
+- RTL mends of a third set of faults seen at the pins (runs/2026-12-29_release_1_2_mends.rst):
+  an isochronous OUT endpoint holds twice its transactions a microframe, with the periodic
+  reserve to match, and a released group takes every free downstream FIFO entry until it
+  is queued, so a split group no longer costs the endpoint its later packets; the TX CMD
+  or data byte that the bus shows when a host or downstream reset starts, at any point of
+  a cycle, stays there until the PHY takes it with `nxt`, and the abort follows.
 - Bench: a case for each RTL item above (each seen to fail on the RTL before its mend) and
   for mutant 24. The workload window closes at the first NAK to an endpoint that holds fewer
   than two stored packets, counted at the pins.
 
 Open for release 1.2:
 
-- Its sign-off. The release run at b97b7e7 (runs/2026-12-28_release_1_2_run.rst) laid out
-  the present RTL with no routing violation and passed 27 checks: setup +0.075 ns and hold
-  +0.035 ns in every mode and corner, LVS 25 of 25, gate-level bench 24 of 24, mutants 30
-  of 30 and 18 of 20. DRC failed on one rule, GFil.g: the die's GatPoly density was 14.85%
-  against its 15% minimum. Commit df203bc gives GatPoly a larger share of the fill unit,
-  which changes the filled GDS alone, so the next release run rebuilds the GDS and signs
-  it off again. The run's own checks all passed (scan shift with capture, BIST, physical
-  report with a 4.39% hold share, routing layers, shift IR at 0.515% and 0.444%, current
-  density at 51.7% of a limit at worst, four-state simulation).
-- A high-bandwidth isochronous OUT group that the downstream FIFO splits makes its endpoint
-  drop the last packet of every later microframe: the endpoint's cap counts the carried
-  packet, and the group's later packets lose FIFO slots to the other host's periodic
-  entries. This is not mended, and the bench has no case for it yet.
-- Start utilization: the RTL of 4f25c9d (57,076 cells and 12,051 flops at synthesis)
-  fills 58.8% of the fixed core at the floorplan, over the floorplan check's 56 +- 1.5%
+- Its sign-off. The second release run (runs/2026-12-29_release_1_2_mends.rst) laid out
+  the RTL of 66ee342, which holds every mend above, with no routing or antenna violation,
+  and signed it off at fcb69fd: SIGNOFF FAIL on slack alone, with 27 checks passed (hold
+  +0.045 ns, DRC 3 of 3, LVS 25 of 25, gate-level bench 24 of 24, mutants 29 of 30 and 18
+  of 20, crossings 25 of 25) and every own check passed. The setup miss is one path,
+  `u_host.drop_planned_index[0]` to `u_host.expired`, at -0.146 ns in func and mbist at
+  slow: the ECO's setup session estimated it at +0.073 ns or more with the nets that it
+  changed taken from placement, and the routed nets read slower. A second setup pass on the
+  ECO's routed layout crashed OpenROAD's resizer, and a 0.25 ns margin in the ECO left 16
+  routing violations, so neither is in the flow. The first release run (b97b7e7) had
+  failed DRC on the die's GatPoly density alone; commit df203bc's fill gives 15.66% in the second.
+- Start utilization: the RTL of 66ee342 (57,287 cells and 12,134 flops at synthesis)
+  fills 59.0% of the fixed core at the floorplan, over the floorplan check's 56 +- 1.5%
   (in `signoff/pending`).
 - IN answer time: measured 10 to 11 usb_clk cycles for data and at most 9 for handshakes,
   but the stage table's worst case is 12.8 cycles for data and 10.7 for an IN NAK, inside
   ULPI's 14 with less margin than the 11.2 and 9.1 that the specification gave before. A
   one-cycle context lookup would restore them; it is not done.
 - Throughput: not met. With the end-of-microframe guard that covers the worst case to EOF1,
-  5 of 64 windows (8 seeds) read under 90% (lowest 86.9%, downstream); the bench's own seed
-  reads 91.9%. The loss is the end of a microframe in which no further transaction may
-  start, which the specification's bound does not count.
+  5 of 64 windows (8 seeds) read under 90% (lowest 86.9%, downstream) on the RTL before
+  the last mends. On the present RTL the workload run (devices answering 3 to 6 usb_clk
+  cycles after each packet, its own seed) reads 90.1% at the lowest port; other seeds
+  were not run on it. The loss is the end of a microframe in which no further transaction
+  may start, which the specification's bound does not count.
 - D6's mend leaves one window: a device that clears its toggles on the SETUP rather than on
   the status stage can meet the other host's transactions with the old toggle before the
   status stage.
@@ -201,12 +209,20 @@ Open, in `signoff/pending` where sign-off judges it:
   TopMetal2 but the 50 bond pad nets, named in the rows. It is not signed off by the command, so release 1.1's verdict is
   SIGNOFF OPEN, not SIGNOFF PASS.
 
-Known weaknesses: on the RTL and bench of commit 4510e63, sign-off's function checks (a
-clean-clone CI run) caught 30 of 30 mutants and 18 of 20 in control logic (three more
-proved equivalent), with 97.14% of lines and 95.26% of branches covered. The two
-survivors, 94 and 105, change nothing at the pins (reasons in
-runs/2026-12-28_release_1_2_second.rst). The bench runs took 123 s together on a loaded
-machine, over sign-off's guide of 40 s. After isochronous expiries during a downstream port reset the RTL
+Known weaknesses: on the RTL and bench of commit ba0281b, sign-off's function checks (a
+clean-clone CI run) caught 29 of 30 mutants and 18 of 20 in control logic (one and two
+more proved equivalent), with 97.16% of lines and 95.27% of branches covered. Survivors
+94 and 105 change nothing at the pins (reasons in runs/2026-12-28_release_1_2_second.rst).
+Survivor 1 inverts `claim_taken` in the merger's claim end: a claim then outlasts its
+group while its host has further periodic heads, which go ahead of the other host's
+earlier deadlines until the host's ring stays empty for 15 cycles; no bench case checks
+that order after a group, and none has been written yet. The bench runs took 252 s
+together on a loaded machine, over sign-off's guide of 40 s; the split-group case alone
+adds about 45 s. That case runs at six fixed phases of the host SOFs, chosen on the RTL
+of 7bf6ad2, and its limit of two groups in a row sent behind waiting packets is the
+bench's own; run alone, outside the schedule run, it has read `MERGER_LOOP_MAX` at 2,
+under the loop's 4 cycles, with and without the mend, which is not explained. The held-byte
+case places each reset by fixed core_clk edge counts from its trigger. After isochronous expiries during a downstream port reset the RTL
 shortens one downstream microframe to 7,497 clocks, which the specification does not
 list as a reason; the mutant 24 case allows it. The write queue case relies on the device
 port writing the bytes of an oversize OUT past its limit into the buffer's second word. The
