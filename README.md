@@ -215,8 +215,11 @@ more proved equivalent), with 97.16% of lines and 95.27% of branches covered. Su
 94 and 105 change nothing at the pins (reasons in runs/2026-12-28_release_1_2_second.rst).
 Survivor 1 inverts `claim_taken` in the merger's claim end: a claim then outlasts its
 group while its host has further periodic heads, which go ahead of the other host's
-earlier deadlines until the host's ring stays empty for 15 cycles; no bench case checks
-that order after a group, and none has been written yet. The bench runs took 252 s
+earlier deadlines. The periodic run checks that order from commit a88eb57 on, and catches
+the mutant in its own trial; sign-off's mutant check has not run with it. The same case
+found that on the present RTL the first periodic head of the claiming host after its group
+still goes ahead of the other host's earlier deadline, because the claim ends in the cycle
+in which that head is selected; the case does not check that descriptor. The bench runs took 252 s
 together on a loaded machine, over sign-off's guide of 40 s; the split-group case alone
 adds about 45 s. That case runs at six fixed phases of the host SOFs, chosen on the RTL
 of 7bf6ad2, and its limit of two groups in a row sent behind waiting packets is the
