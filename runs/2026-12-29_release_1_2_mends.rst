@@ -186,8 +186,10 @@ Check                       Result
 ==========================  ==============================================================
 Scan shift with capture     SCAN PASS: eight chains, 12,132 scan flops (68 spare flops
                             aside); capture of all four groups
-Scan bad cases              a cut chain, swapped flops and a wrong capture enable each
-                            give SCAN FAIL on the expected chain or group
+Scan bad cases              a cut chain and a wrong capture enable give SCAN FAIL on the
+                            expected chain or group; the swapped-flop netlist fails
+                            chain 2 alone, but with 2 pad errors where the case expects
+                            0, so the case (``make scan-shift-bad``) fails
 BIST on the final netlist   MBIST PASS, ``STATUS`` 0x000000cf, ``MBIST_RESULT`` 0
 Physical report             PASS: shift groups 26.4, 26.4, 23.3 and 23.9% of the scan
                             flops; hold buffer share 4.75% (4,497 cells, 73,365 um2 of
@@ -199,12 +201,16 @@ Routing layers              PASS: none of 85,398 routed signal nets outside Meta
 Shift IR                    PASS: VDD 0.534%, VSS 0.451% at 1.25 times the load
 Current density             PASS: 84 items at both loads, worst 50.5% of a limit
 Four-state simulation       XCHECK PASS, 400 samples
+Result tables               not written: ``scripts/results.py`` stops on sign-off's failing
+                            slack line (``slack:setup/func/slow_1p08V_125C not parsed``)
 ==========================  ==============================================================
 
 7. Not run or open
 ------------------
 
-The setup path of section 5 is open, and with it release 1.2. Its fix must come from
+The setup path of section 5 is open, and with it release 1.2. The scan check's swapped-flop
+case expects no pad error on chain 2, and the result table script stops on a failing slack
+line; both ended ``make signoff`` in error and are open. Its fix must come from
 the ECO on a full run, since the two tries above did not give a clean layout. The merger's
 claim lets the first periodic head of its host after the group go ahead of the other
 host's earlier deadline, in the cycle in which the claim ends; the periodic run's case for

@@ -34,7 +34,7 @@ command lines give them. `build/` may be a link to a folder elsewhere.
 | 1.0 | 15a4f13 | `git checkout 15a4f13 && make signoff CPUS=0-9 THREADS=10 OWN_CPUS=10-11` | SIGNOFF OPEN: routing top layer ('tool:' row) | runs/2026-12-26_twelfth_pass.rst |
 | 1.1 | 02bff19 | `git checkout 02bff19 && make signoff CPUS=0-9 THREADS=10 OWN_CPUS=10-12` | SIGNOFF OPEN: routing top layer ('tool:' row); 29 checks pass, every own check passes | runs/2026-12-26_release_1_1.rst |
 | 1.2 | not made | first release run at b97b7e7: `make gds CPUS=0-7 THREADS=8 && make signoff CPUS=0-11 THREADS=12 OWN_CPUS=12-14` | SIGNOFF FAIL: drc GFil.g (GatPoly density 14.85%, minimum 15%); 27 checks pass, routing top layer open ('tool:' row); every own check passes | runs/2026-12-28_release_1_2_run.rst |
-| 1.2 | not made | second release run, stages at 66ee342, sign-off at fcb69fd: `git checkout 66ee342 && make gds CPUS=0-7 THREADS=8 && git checkout fcb69fd && make signoff CPUS=0-11 THREADS=12 OWN_CPUS=12-14` | SIGNOFF FAIL: slack (setup -0.146 ns on one path, func and mbist at slow); 27 checks pass, among them DRC, LVS and gate-level bench; routing top layer open ('tool:' row); every own check passes | runs/2026-12-29_release_1_2_mends.rst |
+| 1.2 | not made | second release run, stages at 66ee342, sign-off at fcb69fd: `git checkout 66ee342 && make gds CPUS=0-7 THREADS=8 && git checkout fcb69fd && make signoff CPUS=0-11 THREADS=12 OWN_CPUS=12-14` | SIGNOFF FAIL: slack (setup -0.146 ns on one path, func and mbist at slow); 27 checks pass, among them DRC, LVS and gate-level bench; routing top layer open ('tool:' row); the own checks pass but for the scan check's swapped-flop bad case, and the result tables were not written | runs/2026-12-29_release_1_2_mends.rst |
 
 From commit 16dc85e to commit ba9a564, `make signoff` builds release 1.1: it first rebuilds
 release 1.0's final database by release 1.0's own stages, whose RTL, scripts and constraints
@@ -175,7 +175,13 @@ Open for release 1.2:
   the RTL of 66ee342, which holds every mend above, with no routing or antenna violation,
   and signed it off at fcb69fd: SIGNOFF FAIL on slack alone, with 27 checks passed (hold
   +0.045 ns, DRC 3 of 3, LVS 25 of 25, gate-level bench 24 of 24, mutants 29 of 30 and 18
-  of 20, crossings 25 of 25) and every own check passed. The setup miss is one path,
+  of 20, crossings 25 of 25). The own checks passed (scan shift with capture, BIST,
+  physical report, routing layers, shift IR, current density, four-state simulation) but
+  for one bad-input case: the scan check's swapped-flop netlist failed chain 2 alone, as
+  it must, but with 2 pad errors where the case expects none, so `make signoff` ended in
+  error there. The result tables (`make results`) were not written, because
+  scripts/results.py stops on sign-off's failing slack line, which it cannot parse. The
+  setup miss is one path,
   `u_host.drop_planned_index[0]` to `u_host.expired`, at -0.146 ns in func and mbist at
   slow: the ECO's setup session estimated it at +0.073 ns or more with the nets that it
   changed taken from placement, and the routed nets read slower. A second setup pass on the
