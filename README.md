@@ -221,8 +221,9 @@ more proved equivalent), with 97.16% of lines and 95.27% of branches covered. Su
 94 and 105 change nothing at the pins (reasons in runs/2026-12-28_release_1_2_second.rst).
 Survivor 1 inverts `claim_taken` in the merger's claim end: a claim then outlasts its
 group while its host has further periodic heads, which go ahead of the other host's
-earlier deadlines. The periodic run checks that order from commit a88eb57 on, and catches
-the mutant in its own trial; sign-off's mutant check has not run with it. The same case
+earlier deadlines. The periodic run checks that order from commit a88eb57 on; sign-off's
+function checks at a88eb57 (bench, coverage and mutants, run alone) caught 30 of 30 and 18
+of 20, with survivors 94 and 105 left. The same case
 found that on the present RTL the first periodic head of the claiming host after its group
 still goes ahead of the other host's earlier deadline, because the claim ends in the cycle
 in which that head is selected; the case does not check that descriptor. The bench runs took 252 s
