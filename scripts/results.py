@@ -69,10 +69,12 @@ def item(checks, check, name):
     raise InputError(f"report.json: no item {check}:{name}")
 
 
-# "0.24636 ns (at least 0), A/Q to B/D"
+# "0.24636 ns (at least 0), A/Q to B/D", and on a miss with
+# "; 1 of 25812 endpoints miss, by 0.1464 ns in all" after it
 def slack_item(checks, check, name):
     entry = item(checks, check, name)
-    match = re.match(r"(-?[\d.e+-]+) ns \(at least [^)]*\), (\S+) to (\S+)$", entry["text"])
+    match = re.match(r"(-?[\d.e+-]+) ns \(at least [^)]*\), (\S+) to ([^;\s]+)"
+                     r"(?:; \d+ of \d+ endpoints miss, by [\d.]+ ns in all)?$", entry["text"])
     if not match:
         raise InputError(f"report.json: {check}:{name} not parsed: {entry['text']}")
     return number(match.group(1), name), match.group(2), match.group(3), entry["status"]
