@@ -18,7 +18,9 @@ scan-shift:
 
 # A netlist with the link into chain 5 position 600 tied low must fail
 # on chain 5 alone, and so must a chain report with two flops of
-# chain 2 swapped, which only the random load can see.
+# chain 2 swapped, which only the random load can see. The swap shows
+# as flop errors; at the pad it shows as 2 errors where the two flops
+# captured different values, and as none where they captured the same.
 scan-shift-bad:
 	@mkdir -p $(SIM)
 	awk -f tests/cases/scan_cut_link.awk $(SIM_CHAINS) $(SIM_NETLIST) > $(SIM)/cut_link_netlist.v
@@ -31,7 +33,7 @@ scan-shift-bad:
 	! scripts/scan_shift.sh --name scan_swap_flops $(SIM_NETLIST) $(SIM)/swapped_chains.txt > $(SIM)/scan_swap_flops.out
 	cat $(SIM)/scan_swap_flops.out
 	test "$$(tail -1 $(SIM)/scan_swap_flops.out)" = "SCAN FAIL"
-	grep -Eq "^ +2 +1 .* 0 +[0-9]+ +[1-9][0-9]* +FAIL$$" $(SIM)/scan_swap_flops.out
+	grep -Eq "^ +2 +1 +[0-9]+ +[0-9]+ +[02] +[0-9]+ +[1-9][0-9]* +FAIL$$" $(SIM)/scan_swap_flops.out
 	test "$$(grep -Ec '^ +[0-7] +[0-3] .* FAIL$$' $(SIM)/scan_swap_flops.out)" = 1
 
 # A netlist whose chain 3 selects its scan data in capture too must fail
