@@ -6,10 +6,17 @@
 # capacitance times 1.12 and the fast corner times 0.88, as sign-off
 # does, by the unit line of a copy of the parasitics file. Each copy
 # is read by the hold ECO session of its corner.
+#
+# The database is the routed layout, or the one that INPUT names; the
+# files are PREFIX.spef and PREFIX_CORNER.spef, PREFIX being
+# build/flow/5_3_route unless given. The second setup round reads the
+# ECO's routed layout so.
 
 source flow/backend.tcl
 set_thread_count $threads
-read_views slow $build/5_2_route.odb
+set input  [expr {[info exists ::env(INPUT)]  ? $::env(INPUT)  : "$build/5_2_route.odb"}]
+set prefix [expr {[info exists ::env(PREFIX)] ? $::env(PREFIX) : "$build/5_3_route"}]
+read_views slow $input
 
 set tech  [ord::get_db_tech]
 set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
@@ -21,7 +28,7 @@ dict for {layer ohms} $cut_ohms {
 }
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules
-set nominal $build/5_3_route.spef
+set nominal $prefix.spef
 write_spef $nominal
 
 set file [open $nominal]
@@ -31,7 +38,7 @@ dict for {corner unit} $cap_units {
   if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $unit PF" scaled]} {
     error "eco_extract: no '*C_UNIT 1 PF' line in $nominal"
   }
-  set file [open $build/5_3_route_$corner.spef w]
+  set file [open ${prefix}_$corner.spef w]
   puts -nonewline $file $scaled
   close $file
 }

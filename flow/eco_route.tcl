@@ -9,6 +9,9 @@
 
 source flow/backend.tcl
 set_thread_count $route_threads
+# Reports are named TAG_drc.rpt and TAG_antennas*.txt, TAG being eco
+# unless given
+set tag [expr {[info exists ::env(TAG)] ? $::env(TAG) : "eco"}]
 read_views slow $::env(INPUT)
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
@@ -101,23 +104,23 @@ puts "ECO route: wires taken off $unrouted nets"
 filler_placement $fill_cells
 global_connect
 check_placement
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $reports/${tag}_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Antenna rounds as after the first detailed route
 set refill 0
 for {set round 0} {$round < 3} {incr round} {
-  if {![check_antennas -report_file $reports/eco_antennas_$round.txt]} break
+  if {![check_antennas -report_file $reports/${tag}_antennas_$round.txt]} break
   remove_fillers
   set refill 1
   repair_antennas -iterations 5 -ratio_margin 10
-  detailed_route -output_drc $reports/eco_drc_$round.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $reports/${tag}_drc_$round.rpt -droute_end_iter 64 -verbose 1
 }
 if {$refill} {
   filler_placement $fill_cells
   global_connect
   check_placement
 }
-check_antennas -report_file $reports/eco_antennas.txt
+check_antennas -report_file $reports/${tag}_antennas.txt
 
 # Every signal net with two pins or more must have a wire
 set open {}

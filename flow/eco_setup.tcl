@@ -15,6 +15,12 @@
 # and new cells are legalized among the other routed cells, which stay
 # locked. Every net on a resized or moved cell, and every net whose
 # pins changed, is listed for the ECO route.
+#
+# Reports are named TAG_*.txt, TAG being eco_setup_func_slow unless
+# given. MARGIN, if given, is the setup margin in ns in place of the
+# flow's. With GRT_INCREMENTAL=1 the session opens an incremental global
+# route from the database's guides before the repair and closes it
+# after legalization, which gives the changed nets new guides.
 
 source flow/backend.tcl
 source flow/hold_cells.tcl
@@ -22,7 +28,11 @@ set_thread_count $threads
 set input  $::env(INPUT)
 set output $::env(OUTPUT)
 set spef   $::env(SPEF)
-set tag    eco_setup_func_slow
+set tag    [expr {[info exists ::env(TAG)] ? $::env(TAG) : "eco_setup_func_slow"}]
+if {[info exists ::env(MARGIN)]} {
+  set setup_margin $::env(MARGIN)
+}
+set incremental [expr {[info exists ::env(GRT_INCREMENTAL)] && $::env(GRT_INCREMENTAL) eq "1"}]
 
 read_views slow $input
 set ::clock_tree_built 1
@@ -77,6 +87,9 @@ report_worst_slack -min -digits 3 >> $reports/${tag}_before.txt
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
   -digits 3 > $reports/${tag}_paths_before.txt
 
+if {$incremental} {
+  global_route -start_incremental
+}
 repair_timing -setup -setup_margin $setup_margin -max_utilization 90 \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_size_down
 if {[remove_buffer_chains 4] > 0} {
@@ -267,6 +280,9 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement
+if {$incremental} {
+  global_route -end_incremental
+}
 
 # ------------------------------------------------------------------
 # Changed nets and reports
