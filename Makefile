@@ -15,7 +15,7 @@ include model/model.mk
 export THREADS
 export TMPDIR := /tmp
 
-.PHONY: signoff-run own-checks area-causes spare-list all synth floorplan pdn scan place cts grt route eco final signoff xcheck early picture congestion check-floorplan check-floorplan-bad check-scan-enable-bad check-supply-bad check FORCE
+.PHONY: signoff-run own-checks area-causes spare-list all synth floorplan pdn scan place cts grt route eco round final signoff xcheck early picture congestion check-floorplan check-floorplan-bad check-scan-enable-bad check-supply-bad check FORCE
 all: place
 
 # ------------------------------------------------------------------
@@ -57,7 +57,9 @@ $(BUILD)/grt.inputs:       $(BUILD)/4_cts.odb flow/grt.tcl flow/settings.tcl flo
 $(BUILD)/route.inputs:     $(BUILD)/5_1_grt.odb flow/route.tcl flow/settings.tcl flow/backend.tcl
 $(BUILD)/extract.inputs:   $(BUILD)/5_2_route.odb flow/eco_extract.tcl flow/settings.tcl flow/backend.tcl
 $(BUILD)/eco.inputs:       $(BUILD)/5_2_route.odb $(BUILD)/5_3_route_fast.spef flow/eco_ports.tcl flow/port_balance.tcl flow/eco_hold.tcl flow/hold_cells.tcl flow/eco_setup.tcl flow/eco_route.tcl flow/settings.tcl flow/backend.tcl $(SDC)
-$(BUILD)/final.inputs:     $(BUILD)/5_3_eco.odb flow/finish.tcl flow/settings.tcl flow/backend.tcl
+$(BUILD)/round.inputs:     $(BUILD)/5_3_eco.odb flow/eco_extract.tcl flow/eco_round.tcl flow/eco_route.tcl flow/hold_cells.tcl \
+                           flow/settings.tcl flow/backend.tcl $(SDC)
+$(BUILD)/final.inputs:     $(BUILD)/5_4_round.odb flow/finish.tcl flow/settings.tcl flow/backend.tcl
 
 # ------------------------------------------------------------------
 # Stages
@@ -163,6 +165,23 @@ endef
 $(BUILD)/5_3_eco.odb: $(BUILD)/eco.inputs
 	$(call eco_sessions,.)
 
+# Second setup round on the ECO's routed layout. The ECO's setup session
+# estimates the nets that it changes from placement, and their routes
+# can read slower than that. The round extracts the ECO's routed
+# layout, sizes cells up on the paths that miss ROUND_MARGIN at slow in
+# func on those parasitics (flow/eco_round.tcl says how and why not by
+# repair_timing), and routes the nets that it changed. The flow's
+# extraction reads these paths slower than sign-off's, by about 0.1 ns
+# on the path that the round was made for.
+ROUND_MARGIN ?= 0.1
+
+$(BUILD)/5_4_round.odb: $(BUILD)/round.inputs
+	INPUT=$(BUILD)/5_3_eco.odb PREFIX=$(BUILD)/5_4_eco $(OPENROAD) -log $(BUILD)/5_4_extract.log flow/eco_extract.tcl
+	INPUT=$(BUILD)/5_3_eco.odb OUTPUT=$(BUILD)/5_4_round_setup.odb SPEF=$(BUILD)/5_4_eco_slow.spef MARGIN=$(ROUND_MARGIN) \
+	  $(OPENROAD) -log $(BUILD)/5_4_round_setup.log flow/eco_round.tcl
+	INPUT=$(BUILD)/5_4_round_setup.odb NETS=$(BUILD)/5_4_round_setup.nets OUTPUT=$@ TAG=round \
+	  $(OPENROAD) -log $(BUILD)/5_4_round_route.log flow/eco_route.tcl
+
 $(BUILD)/6_final.odb: $(BUILD)/final.inputs
 	$(OPENROAD) -log $(BUILD)/6_final.log flow/finish.tcl
 
@@ -183,6 +202,7 @@ cts:       $(BUILD)/4_cts.odb
 grt:       $(BUILD)/5_1_grt.odb
 route:     $(BUILD)/5_2_route.odb
 eco:       $(BUILD)/5_3_eco.odb
+round:     $(BUILD)/5_4_round.odb
 final:     $(BUILD)/6_final.odb
 picture:   runs/placed.png
 congestion: runs/congestion.png

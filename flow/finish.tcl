@@ -4,7 +4,7 @@
 
 source flow/backend.tcl
 set_thread_count $threads
-read_views slow $build/5_3_eco.odb
+read_views slow $build/5_4_round.odb
 
 check_placement
 
