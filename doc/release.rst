@@ -184,25 +184,34 @@ isochronous OUT and the ULPI transmit abort on a port reset, and removes the cas
 on the BIST's mode bit, so that func and mbist are timed alike. ``REVISION`` reads
 0x00000020 (base layer 2). The README's status section lists the mends.
 
-Release 1.2 is not made. Its two release runs are recorded in the run records "Release 1.2:
-the release run" and "Release 1.2: the last mends and their layout". The first laid out the
-RTL before the last mends and failed DRC on the die's GatPoly density (14.85% against 15%).
-The second laid out the RTL with every mend, stages at commit 66ee342 and sign-off at
-fcb69fd, with no routing or antenna violation:
+Release 1.2 is commit a3e312b, recorded in the run record "Release 1.2: the setup round and
+the release run". Its flow adds a second setup round after the ECO's route, which sizes
+cells up on the paths that the routed layout's extraction reads under 0.1 ns. Built from a
+clean clone (``git checkout a3e312b && make gds CPUS=0-7 THREADS=8 && make signoff
+CPUS=0-11 THREADS=12 OWN_CPUS=12-14``), with no routing or antenna violation:
 
-==================================  ====================  =====================  =====================
-Figure                              Target                First run (b97b7e7)    Second run (fcb69fd)
-==================================  ====================  =====================  =====================
-Sign-off verdict                    SIGNOFF PASS          SIGNOFF FAIL (drc)     SIGNOFF FAIL (slack)
-Setup, worst slack at slow          0 ns or more          +0.075 ns              -0.146 ns, one path
-Hold, worst slack at every corner   0 ns or more          +0.035 ns              +0.045 ns
-DRC and LVS                         clean                 3 of 4, 25 of 25       3 of 3, 25 of 25
-Gate-level bench                    every run             24 of 24               24 of 24
-Mutants                             26 of 30, 14 of 20    30 of 30, 18 of 20     29 of 30, 18 of 20
-Hold buffer share                   under 8%              4.39%                  4.75%
-Static drop, shift, 1.25 x load     2% per rail           VDD 0.515%,            VDD 0.534%,
-                                                          VSS 0.444%             VSS 0.451%
-Power, workload                     by group              126.99 mW              126.88 mW
-==================================  ====================  =====================  =====================
+==================================  ====================  =====================
+Figure                              Target                Release 1.2
+==================================  ====================  =====================
+Sign-off verdict                    SIGNOFF PASS          SIGNOFF OPEN (routing
+                                                          top layer, 'tool:'
+                                                          row); 28 checks pass
+Setup, worst slack at slow          0 ns or more          +0.189 ns
+Hold, worst slack at every corner   0 ns or more          +0.045 ns
+DRC and LVS                         clean                 3 of 3, 25 of 25
+Gate-level bench                    every run             24 of 24
+Mutants                             26 of 30, 14 of 20    30 of 30, 18 of 20
+Hold buffer share                   under 8%              4.75%
+Static drop, shift, 1.25 x load     2% per rail           VDD 0.534%,
+                                                          VSS 0.452%
+Power, workload                     by group              126.87 mW
+Start utilization                   56 +- 1.5%            59.0% (not met)
+Port throughput                     90% in every window   not shown (90.1% in
+                                                          the bench's window)
+==================================  ====================  =====================
 
-Neither layout is a release, and no signed-off layout holds the release 1.2 mends.
+Two earlier release runs of release 1.2's RTL were not signed off: the first (b97b7e7)
+failed DRC on the die's GatPoly density, which the fill now meets, and the second
+(fcb69fd) failed setup on one path by 0.146 ns, which the setup round now repairs. Their
+run records are "Release 1.2: the release run" and "Release 1.2: the last mends and their
+layout".

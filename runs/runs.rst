@@ -66,6 +66,8 @@ Date        Commit    Stage reached           WNS (ns)     TNS (ns)  Hold      O
 2026-12-29  66ee342   global route            -0.568       -4.311    +0.048    0           \-        1.536      2026-12-29_release_1_2_mends.rst
 2026-12-29  66ee342   route, ECO              +0.073       0.000     +0.017    \-          0         \-         2026-12-29_release_1_2_mends.rst
 2026-12-29  fcb69fd   release run, sign-off   -0.146       \-        +0.045    0           3 of 3    1.545      2026-12-29_release_1_2_mends.rst
+2026-12-29  a3e312b   setup round (copy)      +0.096       0.000     +0.018    \-          0         \-         2026-12-29_release_1_2_third.rst
+2026-12-29  a3e312b   release run, sign-off   +0.189       \-        +0.045    0           3 of 3    1.545      2026-12-29_release_1_2_third.rst
 ==========  ========  ======================  ===========  ========  ========  ==========  ========  =========  ====================================
 
 Area is the standard-cell area at that stage, without the ten SRAMs (0.779 mm2) and pads. The
@@ -164,3 +166,8 @@ The fcb69fd row is release 1.2's second release run, whose stages ran at 66ee342
 stage inputs): setup and hold from sign-off (setup on one path, in func and mbist at slow),
 area the final standard-cell area. The b584365 row's global route was stopped in its
 detailed route when the abort mend was superseded.
+
+The a3e312b rows are release 1.2's release run (stages up to the ECO with 3abe2b9's
+scripts, the same stage inputs) and, before it, the setup round on a copy of the same
+build: the round's row is the flow's extraction of its routed result (setup at slow in
+func, hold at fast in shift); the release run's is sign-off's.

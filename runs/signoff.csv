@@ -46,16 +46,16 @@ naxos_umb-1.2,bench_periodic_worst_clocks,4180
 naxos_umb-1.2,bench_port_rate_pct,90.1
 naxos_umb-1.2,bench_window_end_ns,727837
 naxos_umb-1.2,bench_window_start_ns,580937
-naxos_umb-1.2,cell_area_um2,1.54517e+06
+naxos_umb-1.2,cell_area_um2,1.54525e+06
 naxos_umb-1.2,core_area_um2,3.29205e+06
 naxos_umb-1.2,die_area_um2,6.45241e+06
 naxos_umb-1.2,excepted_endpoints,129667
 naxos_umb-1.2,exceptions,14
-naxos_umb-1.2,hold_slack_ns,0.045195
+naxos_umb-1.2,hold_slack_ns,0.045218
 naxos_umb-1.2,max_delays_ns,156.338
 naxos_umb-1.2,period_ns,8.695
 naxos_umb-1.2,power_mw,126.875
-naxos_umb-1.2,setup_slack_ns,-0.146393
+naxos_umb-1.2,setup_slack_ns,0.189393
 naxos_umb-1.2,synth_cells,57337
 naxos_umb-1.2,timed_endpoints,104387
-naxos_umb-1.2,wire_length_um,6.07989e+06
+naxos_umb-1.2,wire_length_um,6.07956e+06

@@ -10,18 +10,15 @@ SRAMs in a 68-pad ring on a 2,540.16 um square die, at 115 MHz.
 <img src="runs/routed.png" width="320" alt="naxos_umb, sealed and filled, release 1.2">
 <img src="runs/eco_cells.png" width="320" alt="release 1.1's ECO cells on release 1.0's layout">
 
-The first picture is the sealed, filled layout of release 1.2's second release run
-(runs/2026-12-29_release_1_2_mends.rst), which failed sign-off on one setup path. The second shows the cells that release 1.1's ECO
-placed on release 1.0's layout: the new logic and its buffers (red), 34 spare clusters
-(blue) and the revision tie cells (green). doc/release.rst lists the releases.
+The first picture is release 1.2's sealed, filled layout (runs/2026-12-29_release_1_2_third.rst).
+The second shows the cells that release 1.1's ECO placed on release 1.0's layout: the new
+logic and its buffers (red), 34 spare clusters (blue) and the revision tie cells (green).
+doc/release.rst lists the releases.
 
-Release 1.2 mends faults that simulations through the chip's pins found, in the RTL and in
-one constraint, and is laid out as a new run of the whole design from the mended RTL. Its
-second release run laid out the RTL with every mend (stages at commit 66ee342, sign-off
-at fcb69fd) with no routing violation, but sign-off failed on one setup path (-0.146 ns in func and mbist at slow), with the routing
-top-layer item open under its 'tool:' row. Release 1.2 is therefore not made, and no
-signed-off layout holds any of its mends; the last finished layout is that run's. The
-port throughput target is not met (Status).
+Release 1.2 is a new layout of the whole design from the mended RTL. Its release run ended
+SIGNOFF OPEN, as releases 1.0 and 1.1 did: 28 checks pass, setup +0.189 ns and hold +0.045
+ns among them, and the routing top-layer item is open under its 'tool:' row. The start
+utilization (59.0%) and the port throughput target are not met (Status).
 
 ## Releases
 
@@ -33,8 +30,11 @@ command lines give them. `build/` may be a link to a folder elsewhere.
 |---|---|---|---|---|
 | 1.0 | 15a4f13 | `git checkout 15a4f13 && make signoff CPUS=0-9 THREADS=10 OWN_CPUS=10-11` | SIGNOFF OPEN: routing top layer ('tool:' row) | runs/2026-12-26_twelfth_pass.rst |
 | 1.1 | 02bff19 | `git checkout 02bff19 && make signoff CPUS=0-9 THREADS=10 OWN_CPUS=10-12` | SIGNOFF OPEN: routing top layer ('tool:' row); 29 checks pass, every own check passes | runs/2026-12-26_release_1_1.rst |
-| 1.2 | not made | first release run at b97b7e7: `make gds CPUS=0-7 THREADS=8 && make signoff CPUS=0-11 THREADS=12 OWN_CPUS=12-14` | SIGNOFF FAIL: drc GFil.g (GatPoly density 14.85%, minimum 15%); 27 checks pass, routing top layer open ('tool:' row); every own check passes | runs/2026-12-28_release_1_2_run.rst |
-| 1.2 | not made | second release run, stages at 66ee342, sign-off at fcb69fd: `git checkout 66ee342 && make gds CPUS=0-7 THREADS=8 && git checkout fcb69fd && make signoff CPUS=0-11 THREADS=12 OWN_CPUS=12-14` | SIGNOFF FAIL: slack (setup -0.146 ns on one path, func and mbist at slow); 27 checks pass, among them DRC, LVS and gate-level bench; routing top layer open ('tool:' row); the own checks pass but for the scan check's swapped-flop bad case, and the result tables were not written | runs/2026-12-29_release_1_2_mends.rst |
+| 1.2 | a3e312b | `git checkout a3e312b && make gds CPUS=0-7 THREADS=8 && make signoff CPUS=0-11 THREADS=12 OWN_CPUS=12-14` | SIGNOFF OPEN: routing top layer ('tool:' row); 28 checks pass, every own check passes | runs/2026-12-29_release_1_2_third.rst |
+
+Release 1.2's stages up to the ECO ran at 3abe2b9 and the rest at a3e312b, in one clone
+(the stage inputs are the same at a3e312b, so its command line above rebuilds the run); the
+commits after a3e312b change records and documents, which no stage reads.
 
 From commit 16dc85e to commit ba9a564, `make signoff` builds release 1.1: it first rebuilds
 release 1.0's final database by release 1.0's own stages, whose RTL, scripts and constraints
@@ -58,39 +58,40 @@ whole.
 ## Targets
 
 Each figure comes from its release's release run: release 1.0's (twelfth pass, commit
-15a4f13) and release 1.1's (commit 02bff19), unless a row names another run. The hold
-buffer share and the routing layers come from the own checks as corrected after the
-releases, run on the final databases rebuilt at ba9a564.
+15a4f13), release 1.1's (commit 02bff19) and release 1.2's (commit a3e312b), unless a row
+names another run. For releases 1.0 and 1.1, the hold buffer share and the routing layers
+come from the own checks as corrected after those releases, run on their final databases
+rebuilt at ba9a564.
 
-| Target | Required | Release 1.0 | Release 1.1 |
-|---|---|---|---|
-| Core clock, setup at slow 1.08 V 125 C | 8.695 ns in every mode | met, worst +0.424 ns (func, mbist) | met, worst +0.412 ns (func, mbist) |
-| Hold at every corner | no violation | met, worst +0.063 ns (shift, fast) | met, worst +0.062 ns (shift, fast) |
-| ULPI turnaround release (C3) | data pins at high impedance 9.67 ns after dir at its pin | met, +2.321 ns at slow, +5.659 ns at fast | met within the slack check (72 of 72 items) |
-| Board load (C2) | 8 pF on every signal port, inside the pads' tables | met | met (electrical 37 of 37) |
-| Cells | about 50,000 after correction C4 | 49,683 synthesized, 11,066 flops | 49,654 synthesized, 11,066 flops |
-| Core utilization | 56% at the start | 55.2% at the floorplan, 63.9% final | 64.3% final (spare cells 13,818 um2, 1.03% of the final standard-cell area) |
-| Die | square, outline fixed at RTL freeze (at most 6,452,413 um2) | 2,540.16 um square | unchanged (frozen check) |
-| Workload throughput (R5, C1) | every port at least 90% of its own USB 2.0 bound in every window | not shown: 94.8% in the one window of the bench of its time | not shown: 94.8% in that window; the present bench's workload over 35 windows gave 90.5% at lowest on its RTL (Status) |
-| Merger loop | at most 8 core cycles without contention | 4 | 4 |
-| Payload word wait | at most 7 core cycles | 2 | 2 |
-| Coverage | 90% of lines and branches | 95.4% of lines, 93.3% of branches | 95.98% of lines, 93.75% of branches |
-| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | 30 of 30, 19 of 20 |
-| Static IR drop, func | 2% per rail at 1.25 times the workload's load | VDD 0.38%, VSS 0.29% | VDD 0.38%, VSS 0.29% |
-| Static IR drop, shift | 2% per rail at 1.25 times the load | VDD 0.474%, VSS 0.397% | VDD 0.474%, VSS 0.398% |
-| Current density, VDD and VSS | the LEF's limit of every layer at 1.25 times each load | 41.7% of a limit at worst (judged on its layout after the release) | pass at both loads, worst 41.7% of a limit (Metal1 pin) |
-| Port skew | port registers within 3% of the period of their mean | met in every mode and corner | met (clocks 35 of 35) |
-| Clock slew | 150 ps at the registers | 139 ps at typical | met (clocks 35 of 35) |
-| Capture arrival by domain (R10) | within 0.3 ns of core | usb 0.053 ns after core at slow | usb 0.053 ns after core at slow (core 3.529, usb 3.582, spi 3.559 ns) |
-| Shift groups | a quarter of the scan flops each, within 10% | 23.0 to 26.4% | 23.0 to 26.4% (the 68 spare flops stand outside the chains) |
-| Hold buffers | under 8% of standard-cell area, every cell that hold repair adds | 3.68% (2,986 cells) | 3.65% (2,997 cells) |
-| Signal routing layers | Metal1 to Metal5 | sign-off's item open ('tool:' row); routing-layer check: no wire or via of 72,540 signal nets outside Metal1 to Metal5 | the same, 72,854 signal nets |
-| Scan shift and BIST on the final netlist | pass | pass | pass: all eight chains with capture, all ten SRAMs |
-| Gate-level bench | every run on the synthesized and final netlists | 22 of 22 | 22 of 22 |
-| DRC, LVS, antennas | clean | DRC 3 of 3, LVS 25 of 25, no antenna violation | DRC 3 of 3, LVS 25 of 25, no antenna violation |
-| ECO held to release 1.0 | placement, pins, outline and clock tree kept, every exception with its reason | not applicable | frozen 7 of 7: 217 cells removed and 68 spare flops added, as listed; equiv 6 of 6, rtl 7 of 7 |
-| REVISION on the final netlist over SPI | 0x00000010 | no register (reads 0) | reads 0x00000010 in the spi run on the final netlist from every start (gatesim 22 of 22) |
-| Power, workload at typical | for the board's supplies, by group | 119.68 mW | 119.70 mW (pads 73.41, clock 24.77, registers 18.02, logic 2.51, SRAMs 1.00, leakage 0.020) |
+| Target | Required | Release 1.0 | Release 1.1 | Release 1.2 |
+|---|---|---|---| --- |
+| Core clock, setup at slow 1.08 V 125 C | 8.695 ns in every mode | met, worst +0.424 ns (func, mbist) | met, worst +0.412 ns (func, mbist) | met, worst +0.189 ns (func, mbist) |
+| Hold at every corner | no violation | met, worst +0.063 ns (shift, fast) | met, worst +0.062 ns (shift, fast) | met, worst +0.045 ns (shift, fast) |
+| ULPI turnaround release (C3) | data pins at high impedance 9.67 ns after dir at its pin | met, +2.321 ns at slow, +5.659 ns at fast | met within the slack check (72 of 72 items) | met within the slack check (72 of 72 items) |
+| Board load (C2) | 8 pF on every signal port, inside the pads' tables | met | met (electrical 37 of 37) | met (electrical 37 of 37) |
+| Cells | about 50,000 after correction C4 | 49,683 synthesized, 11,066 flops | 49,654 synthesized, 11,066 flops | 57,287 synthesized, 12,134 flops |
+| Core utilization | 56% at the start | 55.2% at the floorplan, 63.9% final | 64.3% final (spare cells 13,818 um2, 1.03% of the final standard-cell area) | not met: 59.0% at the floorplan (pending row) |
+| Die | square, outline fixed at RTL freeze (at most 6,452,413 um2) | 2,540.16 um square | unchanged (frozen check) | unchanged |
+| Workload throughput (R5, C1) | every port at least 90% of its own USB 2.0 bound in every window | not shown: 94.8% in the one window of the bench of its time | not shown: 94.8% in that window; the present bench's workload over 35 windows gave 90.5% at lowest on its RTL (Status) | not shown: 90.1% at the lowest port in the bench's one window (Status) |
+| Merger loop | at most 8 core cycles without contention | 4 | 4 | 4 |
+| Payload word wait | at most 7 core cycles | 2 | 2 | 2 |
+| Coverage | 90% of lines and branches | 95.4% of lines, 93.3% of branches | 95.98% of lines, 93.75% of branches | 97.16% of lines, 95.27% of branches |
+| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | 30 of 30, 19 of 20 | 30 of 30, 18 of 20 |
+| Static IR drop, func | 2% per rail at 1.25 times the workload's load | VDD 0.38%, VSS 0.29% | VDD 0.38%, VSS 0.29% | VDD 0.419%, VSS 0.332% |
+| Static IR drop, shift | 2% per rail at 1.25 times the load | VDD 0.474%, VSS 0.397% | VDD 0.474%, VSS 0.398% | VDD 0.534%, VSS 0.452% |
+| Current density, VDD and VSS | the LEF's limit of every layer at 1.25 times each load | 41.7% of a limit at worst (judged on its layout after the release) | pass at both loads, worst 41.7% of a limit (Metal1 pin) | pass at both loads, worst 50.5% of a limit (Metal1 pin) |
+| Port skew | port registers within 3% of the period of their mean | met in every mode and corner | met (clocks 35 of 35) | met (clocks 35 of 35) |
+| Clock slew | 150 ps at the registers | 139 ps at typical | met (clocks 35 of 35) | met, 127.9 ps (clocks 35 of 35) |
+| Capture arrival by domain (R10) | within 0.3 ns of core | usb 0.053 ns after core at slow | usb 0.053 ns after core at slow (core 3.529, usb 3.582, spi 3.559 ns) | usb 0.001 ns after core at slow (core 3.742, usb 3.743, spi 3.831 ns) |
+| Shift groups | a quarter of the scan flops each, within 10% | 23.0 to 26.4% | 23.0 to 26.4% (the 68 spare flops stand outside the chains) | 23.3 to 26.4% |
+| Hold buffers | under 8% of standard-cell area, every cell that hold repair adds | 3.68% (2,986 cells) | 3.65% (2,997 cells) | 4.75% (4,497 cells) |
+| Signal routing layers | Metal1 to Metal5 | sign-off's item open ('tool:' row); routing-layer check: no wire or via of 72,540 signal nets outside Metal1 to Metal5 | the same, 72,854 signal nets | sign-off's item open ('tool:' row); routing-layer check: none of 85,398 signal nets outside Metal1 to Metal5 |
+| Scan shift and BIST on the final netlist | pass | pass | pass: all eight chains with capture, all ten SRAMs | pass: all eight chains with capture, all ten SRAMs |
+| Gate-level bench | every run on the synthesized and final netlists | 22 of 22 | 22 of 22 | 24 of 24 |
+| DRC, LVS, antennas | clean | DRC 3 of 3, LVS 25 of 25, no antenna violation | DRC 3 of 3, LVS 25 of 25, no antenna violation | DRC 3 of 3, LVS 25 of 25, no antenna violation |
+| ECO held to release 1.0 | placement, pins, outline and clock tree kept, every exception with its reason | not applicable | frozen 7 of 7: 217 cells removed and 68 spare flops added, as listed; equiv 6 of 6, rtl 7 of 7 | not applicable (new layout) |
+| REVISION on the final netlist over SPI | 0x00000010 | no register (reads 0) | reads 0x00000010 in the spi run on the final netlist from every start (gatesim 22 of 22) | 0x00000020, read in the spi run on the final netlist (gatesim 24 of 24) |
+| Power, workload at typical | for the board's supplies, by group | 119.68 mW | 119.70 mW (pads 73.41, clock 24.77, registers 18.02, logic 2.51, SRAMs 1.00, leakage 0.020) | 126.87 mW (pads 72.32, clock 30.23, registers 20.47, logic 2.87, SRAMs 0.99, leakage 0.024) |
 
 ## Status
 
@@ -108,7 +109,7 @@ Release 1.1 changes, against release 1.0:
 - 34 spare clusters (986 cells, 13,818 um2, 1.03% of the final standard-cell area) at a
   pitch of at most 351 um, the reach of the weakest spare output.
 
-Release 1.2, landed so far (RTL, bench, constraints, flow, documents; no signed-off layout):
+Release 1.2 changes, against release 1.1:
 
 - RTL mends of faults seen at the pins: control-type and busy refusals flagged and leaving
   the context unchanged; NYET; retries ACKed before the buffer test and giving back their
@@ -154,7 +155,10 @@ Release 1.2, landed so far (RTL, bench, constraints, flow, documents; no signed-
   hold delay cell goes on a data pad's output enable, which dir releases; the setup ECO's
   SRAM output buffers go beside their pins on the macro edge that carries them;
   `register_file` moves to shift group 3 and `spi_target` to group 2; setup repair's
-  chains of rebuffer cells are removed at global route and in the setup ECO;
+  chains of rebuffer cells are removed at global route and in the setup ECO; a second
+  setup round after the ECO's route extracts the routed layout, sizes cells up on the
+  paths under 0.1 ns (OpenROAD's repair_timing cannot work on that database, see
+  flow/eco_round.tcl) and routes the nets that it changed;
   `REVISION` reads 0x00000020 (base layer 2).
 - Own checks: the routing-layer check judges the final layout in `make signoff` and fails
   on a TopMetal1 wire (it had never judged a wire before), and the hold share counts the
@@ -169,83 +173,66 @@ Release 1.2, landed so far (RTL, bench, constraints, flow, documents; no signed-
   for mutant 24. The workload window closes at the first NAK to an endpoint that holds fewer
   than two stored packets, counted at the pins.
 
-Open for release 1.2:
+Open:
 
-- Its sign-off. The second release run (runs/2026-12-29_release_1_2_mends.rst) laid out
-  the RTL of 66ee342, which holds every mend above, with no routing or antenna violation,
-  and signed it off at fcb69fd: SIGNOFF FAIL on slack alone, with 27 checks passed (hold
-  +0.045 ns, DRC 3 of 3, LVS 25 of 25, gate-level bench 24 of 24, mutants 29 of 30 and 18
-  of 20, crossings 25 of 25). The own checks passed (scan shift with capture, BIST,
-  physical report, routing layers, shift IR, current density, four-state simulation) but
-  for one bad-input case: the scan check's swapped-flop netlist failed chain 2 alone, as
-  it must, but with 2 pad errors where the case expects none, so `make signoff` ended in
-  error there. The result tables (`make results`) were not written, because
-  scripts/results.py stops on sign-off's failing slack line, which it cannot parse. The
-  setup miss is one path,
-  `u_host.drop_planned_index[0]` to `u_host.expired`, at -0.146 ns in func and mbist at
-  slow: the ECO's setup session estimated it at +0.073 ns or more with the nets that it
-  changed taken from placement, and the routed nets read slower. A second setup pass on the
-  ECO's routed layout crashed OpenROAD's resizer, and a 0.25 ns margin in the ECO left 16
-  routing violations, so neither is in the flow. The first release run (b97b7e7) had
-  failed DRC on the die's GatPoly density alone; commit df203bc's fill gives 15.66% in the second.
-- Start utilization: the RTL of 66ee342 (57,287 cells and 12,134 flops at synthesis)
-  fills 59.0% of the fixed core at the floorplan, over the floorplan check's 56 +- 1.5%
-  (in `signoff/pending`).
+- Start utilization: the RTL (57,287 cells and 12,134 flops at synthesis) fills 59.0% of
+  the fixed core at the floorplan, over the floorplan check's 56 +- 1.5% (in
+  `signoff/pending`).
+- Throughput: not met. The bench's workload run (devices answering 3 to 6 usb_clk cycles
+  after each packet, its own seed) reads 90.1% at the lowest port, which sign-off's goal
+  passes, but the target asks for every window: at eight seeds on the RTL before the last
+  mends, 5 of 64 windows read under 90% (lowest 86.9%, downstream), and other seeds were
+  not run on the present RTL. The loss is the end of a microframe in which no further
+  transaction may start, which the specification's bound does not count.
 - IN answer time: measured 10 to 11 usb_clk cycles for data and at most 9 for handshakes,
   but the stage table's worst case is 12.8 cycles for data and 10.7 for an IN NAK, inside
-  ULPI's 14 with less margin than the 11.2 and 9.1 that the specification gave before. A
-  one-cycle context lookup would restore them; it is not done.
-- Throughput: not met. With the end-of-microframe guard that covers the worst case to EOF1,
-  5 of 64 windows (8 seeds) read under 90% (lowest 86.9%, downstream) on the RTL before
-  the last mends. On the present RTL the workload run (devices answering 3 to 6 usb_clk
-  cycles after each packet, its own seed) reads 90.1% at the lowest port; other seeds
-  were not run on it. The loss is the end of a microframe in which no further transaction
-  may start, which the specification's bound does not count.
+  ULPI's 14. A one-cycle context lookup would restore the specification's earlier 11.2
+  and 9.1; it is not done.
+- The merger's claim ends in the cycle in which the claiming host's next periodic head is
+  selected, so that head goes ahead of the other host's earlier deadline. The periodic
+  run's case for the order after a group does not check that descriptor.
 - D6's mend leaves one window: a device that clears its toggles on the SETUP rather than on
   the status stage can meet the other host's transactions with the old toggle before the
   status stage.
 - Back-to-back control transfers of host A to one device go before host B's.
+- The setup round does not judge hold; sign-off does. Its 0.1 ns margin rests on two
+  readings: the flow's extraction read the path that it was made for 0.093 and 0.096 ns
+  slower than sign-off did.
 
 Open, in `signoff/pending` where sign-off judges it:
 
 - routing top layer, for every release: sign-off counts the 50 signal ports' bond pad
-  openings on TopMetal2 as signal wires above Metal5 ('tool:' rows, tried again with
-  signoff 1.6d on the rebuilt databases and on release 1.2's run). The routing-layer check
-  stands in: no wire or via of any signal net outside Metal1 to Metal5, and no net at
-  TopMetal2 but the 50 bond pad nets, named in the rows. It is not signed off by the command, so release 1.1's verdict is
-  SIGNOFF OPEN, not SIGNOFF PASS.
+  openings on TopMetal2 as signal wires above Metal5 ('tool:' rows; tried again with
+  signoff 1.6d on release 1.2's run). The routing-layer check stands in: no wire or via
+  of any signal net outside Metal1 to Metal5, and no net at TopMetal2 but the 50 bond pad
+  nets, named in the rows. The command does not sign the item off, so each release's
+  verdict is SIGNOFF OPEN, not SIGNOFF PASS.
 
-Known weaknesses: on the RTL and bench of commit ba0281b, sign-off's function checks (a
-clean-clone CI run) caught 29 of 30 mutants and 18 of 20 in control logic (one and two
-more proved equivalent), with 97.16% of lines and 95.27% of branches covered. Survivors
-94 and 105 change nothing at the pins (reasons in runs/2026-12-28_release_1_2_second.rst).
-Survivor 1 inverts `claim_taken` in the merger's claim end: a claim then outlasts its
-group while its host has further periodic heads, which go ahead of the other host's
-earlier deadlines. The periodic run checks that order from commit a88eb57 on; sign-off's
-function checks at a88eb57 (bench, coverage and mutants, run alone) caught 30 of 30 and 18
-of 20, with survivors 94 and 105 left. The same case
-found that on the present RTL the first periodic head of the claiming host after its group
-still goes ahead of the other host's earlier deadline, because the claim ends in the cycle
-in which that head is selected; the case does not check that descriptor. The bench runs took 252 s
-together on a loaded machine, over sign-off's guide of 40 s; the split-group case alone
-adds about 45 s. That case runs at six fixed phases of the host SOFs, chosen on the RTL
-of 7bf6ad2, and its limit of two groups in a row sent behind waiting packets is the
-bench's own; run alone, outside the schedule run, it has read `MERGER_LOOP_MAX` at 2,
-under the loop's 4 cycles, with and without the mend, which is not explained. The held-byte
-case places each reset by fixed core_clk edge counts from its trigger. After isochronous expiries during a downstream port reset the RTL
-shortens one downstream microframe to 7,497 clocks, which the specification does not
-list as a reason; the mutant 24 case allows it. The write queue case relies on the device
-port writing the bytes of an oversize OUT past its limit into the buffer's second word. The
-revision code's flip moves the bit's last Via1 and Metal2 stretch from one tie cell to the
-other, as the router drew it, so a metal-only revision changes two masks there, not one.
-The fill stays fill cells alone: the decap trial found the kit's decap cells clean after
-routing in the rule tables that it ran, but no whole-deck DRC of a decap-filled die was
-run. `signoff run --release` was not run on release 1.1. A toggle-resetting request is
-matched to its downstream device, so where one host-side address leads to several
-downstream devices, the contexts on the others keep their host-side toggles although the
-host resets its own for every endpoint of that address (USB 2.0 section 9.1.1.5). When a
-host's reset starts within about 4 cycles of the engine starting that host's downstream
-OUT, the token can go out without its data packet; the device's timeout ends it.
+Known weaknesses: in release 1.2's sign-off, the function checks caught 30 of 30 mutants
+and 18 of 20 in control logic (one and two more proved equivalent), with 97.16% of lines
+and 95.27% of branches covered. Survivors 94 and 105 change nothing at the pins (reasons
+in runs/2026-12-28_release_1_2_second.rst). The bench runs take about 280 s of simulation
+in sign-off, over its guide of 40 s; the split-group case alone adds about 45 s. That case
+runs at six fixed phases of the host SOFs, chosen on the RTL of 7bf6ad2, and its limit of
+two groups in a row sent behind waiting packets is the bench's own; run alone, outside the
+schedule run, it has read `MERGER_LOOP_MAX` at 2, under the loop's 4 cycles, which is not
+explained. The held-byte case places each reset by fixed core_clk edge counts from its
+trigger. After isochronous expiries during a downstream port reset the RTL shortens one
+downstream microframe to 7,497 clocks, which the specification does not list as a reason;
+the mutant 24 case allows it. The write queue case relies on the device port writing the
+bytes of an oversize OUT past its limit into the buffer's second word. The revision code's
+flip moves the bit's last Via1 and Metal2 stretch from one tie cell to the other, as the
+router drew it, so a metal-only revision changes two masks there, not one. The fill stays
+fill cells alone: the decap trial found the kit's decap cells clean after routing in the
+rule tables that it ran, but no whole-deck DRC of a decap-filled die was run. `signoff run
+--release` was not run on releases 1.1 and 1.2. A toggle-resetting request is matched to
+its downstream device, so where one host-side address leads to several downstream devices,
+the contexts on the others keep their host-side toggles although the host resets its own
+for every endpoint of that address (USB 2.0 section 9.1.1.5). When a host's reset starts
+within about 4 cycles of the engine starting that host's downstream OUT, the token can go
+out without its data packet; the device's timeout ends it. flow/eco_setup.tcl keeps an
+option to open an incremental global route around its repair, which stops with RSZ-0074
+on the ECO's routed layout; the flow does not use it.
 
 The kit characterizes its SRAMs for the fast corner at 1.32 V and -55 C, while the fast
 corner of the standard cells and pads is -40 C. Hold on paths that an SRAM launches is
