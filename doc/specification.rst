@@ -323,7 +323,8 @@ one interval earlier (R2). The first token of an endpoint starts its stream and 
 answered with a zero-length packet. From then on the endpoint table issues the fetches of
 every interval on its own, as many as the endpoint's transactions a microframe (context
 word 0 bits 30:29), and the merger schedules them as periodic descriptors. Intervals are
-aligned to multiples of 2^n host microframes, where n is the interval exponent. The
+aligned to multiples of 2^n in the host's microframe count (section 5.1), where n is the
+interval exponent. The
 fetches for an interval are issued when the interval before it starts, and the first
 token's fetches at once. Their deadline is the first microframe of the interval that they
 serve.
@@ -511,6 +512,13 @@ moves neither the microframe nor its number. A SOF that comes up to 64 core cycl
 such a start belongs to the microframe already started and only realigns the phase. A SOF
 whose frame number is not the one expected sets the frame number, with microframe 0.
 
+Beside the frame number, each timer keeps a microframe count that advances by exactly one
+at every microframe start and that no SOF sets. Stream intervals and periodic deadlines
+follow the count, so that a correction of the frame number moves neither. A host's first
+SOF that the dock sees is microframe 0 to 7 of its frame, so the frame number is corrected
+at the host's next frame change, in mid-stream, and the count keeps every interval and
+every fetched packet in place across it. ``FRAME_NUMBERS`` shows the frame number.
+
 Merger loop
 -----------
 
@@ -577,8 +585,9 @@ host's periodic head takes every free FIFO entry until its group is in the FIFO,
 other head is selected meanwhile, because ``usb_host`` sends a packet as MDATA only when
 the next one is already queued. The claim ends at a head of the host that is not an
 isochronous OUT, at one that cannot go in the current microframe, or when the host's
-periodic ring stays empty for 15 core cycles. If both hosts hold a claim, host A's goes
-first.
+periodic ring stays empty for 15 core cycles. The head that ends the claim is not
+selected before the claim has ended, so it then goes by the order above against the other
+host's heads. If both hosts hold a claim, host A's goes first.
 
 The conversion of a deadline uses the host's offset against the downstream timer. When
 the offset moves by one microframe at a phase crossing, the converted deadlines of that

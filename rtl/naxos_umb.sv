@@ -556,6 +556,7 @@ module naxos_umb
   // Host microframe timers
   logic [1:0]       sof_pulse;
   logic [1:0][13:0] host_uframe;
+  logic [1:0][13:0] host_frame_number;
   logic [1:0][13:0] host_phase;
   logic [1:0]       host_locked;
   logic [1:0]       group_open;
@@ -758,6 +759,7 @@ module naxos_umb
     .device_rdata        (device_rdata[0]),
     .sof_pulse           (sof_pulse[0]),
     .host_uframe         (host_uframe[0]),
+    .host_frame_number   (host_frame_number[0]),
     .host_phase          (host_phase[0]),
     .host_locked         (host_locked[0]),
     .group_open          (group_open[0])
@@ -1015,6 +1017,7 @@ module naxos_umb
     .device_rdata        (device_rdata[1]),
     .sof_pulse           (sof_pulse[1]),
     .host_uframe         (host_uframe[1]),
+    .host_frame_number   (host_frame_number[1]),
     .host_phase          (host_phase[1]),
     .host_locked         (host_locked[1]),
     .group_open          (group_open[1])
@@ -1424,7 +1427,7 @@ module naxos_umb
     .loop_clear          (loop_clear),
     .wait_max            (wait_max),
     .wait_clear          (wait_clear),
-    .host_uframe         (host_uframe),
+    .host_frame_number   (host_frame_number),
     .down_uframe         (down_uframe)
   );
 

@@ -78,7 +78,7 @@ module register_file
   output logic              loop_clear,
   input  logic [1:0][3:0]   wait_max,
   output logic              wait_clear,
-  input  logic [1:0][13:0]  host_uframe,
+  input  logic [1:0][13:0]  host_frame_number,
   input  logic [13:0]       down_uframe
 );
 
@@ -340,7 +340,7 @@ module register_file
       ADDRESS_PHY_READ:         register_value = {24'd0, phy_read_data};
       ADDRESS_MERGER_LOOP_MAX:  register_value = {27'd0, loop_max};
       ADDRESS_PAYLOAD_WAIT_MAX: register_value = {24'd0, wait_max[1], wait_max[0]};
-      ADDRESS_FRAME_NUMBERS:    register_value = {2'd0, host_uframe[1], 2'd0, host_uframe[0]};
+      ADDRESS_FRAME_NUMBERS:    register_value = {2'd0, host_frame_number[1], 2'd0, host_frame_number[0]};
       ADDRESS_DOWN_FRAME:       register_value = {18'd0, down_uframe};
       ADDRESS_COUNT_A:          register_value = {expired_count[0], completed_count[0]};
       ADDRESS_COUNT_B:          register_value = {expired_count[1], completed_count[1]};

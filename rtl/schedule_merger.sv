@@ -258,7 +258,9 @@ module schedule_merger
   // its claim but withholds nothing until it can, seen a cycle late to
   // keep the test off the selection path. The claim ends at a
   // head of the host that is not an isochronous OUT, or when the host's
-  // periodic ring stays empty for CLAIM_WAIT cycles.
+  // periodic ring stays empty for CLAIM_WAIT cycles. The head that ends
+  // it is not selected in that cycle, while the other host's heads are
+  // still withheld, so that it then goes by its deadline against them.
   localparam logic [3:0] CLAIM_WAIT = 4'd15;
 
   logic [1:0]      group_seen;
@@ -321,15 +323,17 @@ module schedule_merger
 
   for (genvar h = 0; h < 2; h++) begin : g_ready
     logic withheld;
+    logic ending;
 
     assign withheld              = claim_active & ~claim_owner[h];
+    assign ending                = claim[h] & claim_taken[h] & ~isochronous_out[h];
     assign bulk_live[h]          = head_valid[h][BULK] & valid_delay[h][BULK] & ~host_flush[h];
     assign periodic_live[h]      = head_valid[h][PERIODIC] & valid_delay[h][PERIODIC] & ~host_flush[h];
     assign expire_candidate[h]   = periodic_live[h] & ~head_take[h][PERIODIC] & ~take_delay[h][PERIODIC]
                                    & remaining[h][7] & ~converting;
     assign periodic_candidate[h] = periodic_live[h] & ~remaining[h][7] & limit_ok[h] & ~converting;
     assign periodic_ready[h]     = periodic_candidate[h] & ~head_take[h][PERIODIC] & ~take_delay[h][PERIODIC]
-                                   & ~withheld;
+                                   & ~withheld & ~ending;
     assign bulk_ready[h]         = bulk_live[h] & ~head_take[h][BULK] & ~take_delay[h][BULK] & ~claim_active;
   end
 

@@ -66,6 +66,7 @@ module usb_device (
   // microframe timer
   output logic        sof_pulse,
   output logic [13:0] host_uframe,
+  output logic [13:0] host_frame_number,
   output logic [13:0] host_phase,
   output logic        host_locked,
 
@@ -947,6 +948,11 @@ module usb_device (
   // moves nothing. A SOF that comes up to SOF_LATE cycles after such a
   // start belongs to the microframe already started and only realigns
   // the phase.
+  //
+  // Stream intervals and deadlines follow host_uframe, a count of
+  // microframe starts that no SOF sets. A frame number that disagrees
+  // with the count's expectation then corrects only the number, so the
+  // first frame change after a lock moves no interval or deadline.
 
   localparam logic [13:0] SOF_LATE = 14'd64;
 
@@ -974,6 +980,7 @@ module usb_device (
     if (!rst_n) begin
       frame         <= '0;
       microframe    <= '0;
+      host_uframe   <= '0;
       phase         <= '0;
       period        <= UFRAME_CYCLES;
       lock_count    <= 2'd0;
@@ -984,6 +991,9 @@ module usb_device (
       if (sof_good) begin
         phase         <= '0;
         timer_started <= 1'b0;
+        if (!sof_late) begin
+          host_uframe <= host_uframe + 14'd1;
+        end
         if (packet_token[10:0] == sof_uframe[13:3]) begin
           {frame, microframe} <= sof_uframe;
         end else begin
@@ -1000,6 +1010,7 @@ module usb_device (
         // A second start in a row without a SOF between drops the lock
         phase               <= '0;
         {frame, microframe} <= next_uframe;
+        host_uframe         <= host_uframe + 14'd1;
         timer_started       <= 1'b1;
         if (timer_started) begin
           lock_count <= 2'd0;
@@ -1010,8 +1021,8 @@ module usb_device (
     end
   end
 
-  assign host_uframe = {frame, microframe};
-  assign host_phase  = phase;
-  assign host_locked = lock_count == 2'd2;
+  assign host_frame_number = {frame, microframe};
+  assign host_phase        = phase;
+  assign host_locked       = lock_count == 2'd2;
 
 endmodule
