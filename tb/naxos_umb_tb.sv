@@ -2431,6 +2431,7 @@ module naxos_umb_tb;
     periodic_store_cases();
     out_beside_full_reserve();
     order_after_group_b();
+    frame_change_cases();
   endtask
 
   // ------------------------------------------------------------------
@@ -2627,6 +2628,7 @@ module naxos_umb_tb;
   `include "store_cases.svh"
   `include "split_group_cases.svh"
   `include "mutant_cases.svh"
+  `include "frame_change_cases.svh"
 
   bit configured = 0;
 
