@@ -215,9 +215,11 @@
   // both endpoints' transactions of downstream microframe M. Early in the next, still in M,
   // both send the same again and host B adds interrupt OUT packets to devices 55 and 56,
   // which queue behind its group, so all of them wait for M + 1. There host B's group goes
-  // first. Host A's packet is due in M + 1 and host B's interrupt OUT packets in M + 2, so
-  // host A's must go ahead of the one to device 56. The one to device 55 ends the group's
-  // claim and can be taken as the claim ends, so its place is not checked.
+  // first. Host A's packet and host B's interrupt OUT packets arrive in the same host
+  // microframe and carry the same deadline, and the merger's tie turn is host A's when host
+  // B's claim ends at its interrupt OUT head. Host A's packet therefore goes ahead of both
+  // interrupt OUT packets. The turn is not seen at the pins, so an earlier tie in the run
+  // would move it.
   task automatic order_after_group_b();
     string  where = "selection after host B's isochronous OUT group";
     bit     taken[4];
@@ -305,9 +307,9 @@
     check(first_count == 3 && second.size() == 5 && addresses.size() == 8,
           $sformatf("%s: OUT tokens to devices %0d and %0d to %0d by downstream microframe %s; host B's second group, host A's second packet and host B's interrupt OUT packets wait together for the next microframe, since both isochronous endpoints have had their transactions (specification, Selection order)",
                     where, CLAIM_DEVICE_A, CLAIM_DEVICE_B, CLAIM_DEVICE_B + 2, seen));
-    check(second.size() == 5 && second[0] == CLAIM_DEVICE_B && second[1] == CLAIM_DEVICE_B && place_a >= 0 && place_a < place_b,
-          $sformatf("%s: OUT tokens by downstream microframe %s; host B's group goes first, then host A's packet due in this microframe ahead of host B's interrupt OUT to device %0d due in the next, because the group's claim has ended and the oldest deadline goes first (specification, Selection order)",
-                    where, seen, CLAIM_DEVICE_B + 2));
+    check(second.size() == 5 && second[0] == CLAIM_DEVICE_B && second[1] == CLAIM_DEVICE_B && place_a == 2 && place_a < place_b,
+          $sformatf("%s: OUT tokens by downstream microframe %s; host B's group goes first, then host A's packet ahead of host B's interrupt OUT packets to devices %0d and %0d, because the interrupt OUT head that ends the group's claim is selected only after the claim has ended, against host A's packet of equal deadline on host A's turn (specification, Selection order)",
+                    where, seen, CLAIM_DEVICE_B + 1, CLAIM_DEVICE_B + 2));
 
     wait_drained(300us, where);
     wait_stream(0, 1, 100us);
