@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 include  = ["signoff/naxos_umb.limits.toml", "signoff/naxos_umb.common.toml"]
-name     = "naxos_umb-1.2"
+name     = "naxos_umb-1.3"
 design   = "design.json"
 # About 60,000 cells and ten SRAMs in one flat level. In the seventh
 # pass's whole run the register check (rtl) stood an hour after reading
