@@ -512,12 +512,13 @@ moves neither the microframe nor its number. A SOF that comes up to 64 core cycl
 such a start belongs to the microframe already started and only realigns the phase. A SOF
 whose frame number is not the one expected sets the frame number, with microframe 0.
 
-Beside the frame number, each timer keeps a microframe count that advances by exactly one
-at every microframe start and that no SOF sets. Stream intervals and periodic deadlines
-follow the count, so that a correction of the frame number moves neither. A host's first
-SOF that the dock sees is microframe 0 to 7 of its frame, so the frame number is corrected
-at the host's next frame change, in mid-stream, and the count keeps every interval and
-every fetched packet in place across it. ``FRAME_NUMBERS`` shows the frame number.
+Beside the frame number, each timer keeps a microframe count. Until the timer's first
+lock after a reset the count equals the frame number. From the lock on it advances by
+exactly one at every microframe start, and no SOF sets it. Stream intervals and periodic
+deadlines follow the count. A host's first SOF that the dock sees is microframe 0 to 7 of
+its frame, so the frame number may be corrected at the host's next frame change, in
+mid-stream, and the count keeps every interval and every fetched packet in place across it.
+``FRAME_NUMBERS`` shows the frame number.
 
 Merger loop
 -----------

@@ -949,10 +949,11 @@ module usb_device (
   // start belongs to the microframe already started and only realigns
   // the phase.
   //
-  // Stream intervals and deadlines follow host_uframe, a count of
-  // microframe starts that no SOF sets. A frame number that disagrees
-  // with the count's expectation then corrects only the number, so the
-  // first frame change after a lock moves no interval or deadline.
+  // Stream intervals and deadlines follow host_uframe, which equals the
+  // frame number until the timer's first lock after a reset and from
+  // then on counts microframe starts, set by no SOF. A correction of
+  // the number at the first frame change after the lock then moves no
+  // interval or deadline.
 
   localparam logic [13:0] SOF_LATE = 14'd64;
 
@@ -963,6 +964,7 @@ module usb_device (
   logic [1:0]  lock_count;
   logic        sof_good;
   logic        timer_started;
+  logic        counting;
   logic        sof_late;
   logic [13:0] interval;
   logic        interval_good;
@@ -985,20 +987,30 @@ module usb_device (
       period        <= UFRAME_CYCLES;
       lock_count    <= 2'd0;
       timer_started <= 1'b0;
+      counting      <= 1'b0;
       sof_pulse     <= 1'b0;
     end else begin
       sof_pulse <= sof_good;
+      if (lock_count == 2'd2) begin
+        counting <= 1'b1;
+      end
       if (sof_good) begin
         phase         <= '0;
         timer_started <= 1'b0;
-        if (!sof_late) begin
-          host_uframe <= host_uframe + 14'd1;
-        end
         if (packet_token[10:0] == sof_uframe[13:3]) begin
           {frame, microframe} <= sof_uframe;
         end else begin
           frame      <= packet_token[10:0];
           microframe <= 3'd0;
+        end
+        if (counting) begin
+          if (!sof_late) begin
+            host_uframe <= host_uframe + 14'd1;
+          end
+        end else if (packet_token[10:0] == sof_uframe[13:3]) begin
+          host_uframe <= sof_uframe;
+        end else begin
+          host_uframe <= {packet_token[10:0], 3'd0};
         end
         if (interval_good) begin
           period     <= interval;
