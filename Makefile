@@ -57,7 +57,6 @@ $(BUILD)/grt.inputs:       $(BUILD)/4_cts.odb flow/grt.tcl flow/settings.tcl flo
 $(BUILD)/route.inputs:     $(BUILD)/5_1_grt.odb flow/route.tcl flow/settings.tcl flow/backend.tcl
 $(BUILD)/extract.inputs:   $(BUILD)/5_2_route.odb flow/eco_extract.tcl flow/settings.tcl flow/backend.tcl
 $(BUILD)/eco.inputs:       $(BUILD)/5_2_route.odb $(BUILD)/5_3_route_fast.spef flow/eco_ports.tcl flow/port_balance.tcl flow/eco_hold.tcl flow/hold_cells.tcl flow/eco_setup.tcl flow/eco_route.tcl flow/settings.tcl flow/backend.tcl $(SDC)
-$(BUILD)/eco_route.inputs: $(BUILD)/5_3_eco_setup.odb flow/eco_guides.tcl flow/eco_route.tcl flow/settings.tcl flow/backend.tcl
 $(BUILD)/round.inputs:     $(BUILD)/5_3_eco.odb flow/eco_extract.tcl flow/eco_round.tcl flow/eco_route.tcl flow/hold_cells.tcl \
                            flow/settings.tcl flow/backend.tcl $(SDC)
 $(BUILD)/final.inputs:     $(BUILD)/5_4_round.odb flow/finish.tcl flow/settings.tcl flow/backend.tcl
@@ -158,21 +157,13 @@ for session in $(ECO_SESSIONS); do \
   input=$$output; nets="$$nets $(BUILD)/5_3_eco_$${mode}_$${corner}.nets"; \
 done; \
 INPUT=$$input OUTPUT=$(BUILD)/5_3_eco_setup.odb SPEF=$(BUILD)/5_3_route_slow.spef \
-  $(OPENROAD) -log $(BUILD)/5_3_eco_setup.log flow/eco_setup.tcl
+  $(OPENROAD) -log $(BUILD)/5_3_eco_setup.log flow/eco_setup.tcl || exit 1; \
+nets="$$nets $(BUILD)/5_3_eco_setup.nets"; \
+INPUT=$(BUILD)/5_3_eco_setup.odb NETS="$$nets" OUTPUT=$(BUILD)/5_3_eco.odb $(OPENROAD) -log $(BUILD)/5_3_eco_route.log flow/eco_route.tcl
 endef
 
-$(BUILD)/5_3_eco_setup.odb: $(BUILD)/eco.inputs
+$(BUILD)/5_3_eco.odb: $(BUILD)/eco.inputs
 	$(call eco_sessions,.)
-
-# The ECO's route, after guides for the pins that the sessions moved
-# out of their nets' guides
-ECO_NETS := $(foreach mode,$(ECO_PORT_MODES),$(BUILD)/5_3_eco_ports_$(mode).nets) \
-            $(foreach session,$(ECO_SESSIONS),$(BUILD)/5_3_eco_$(subst :,_,$(session)).nets) $(BUILD)/5_3_eco_setup.nets
-
-$(BUILD)/5_3_eco.odb: $(BUILD)/eco_route.inputs
-	INPUT=$(BUILD)/5_3_eco_setup.odb NETS="$(ECO_NETS)" OUTPUT=$(BUILD)/5_3_eco_guided.odb \
-	  $(OPENROAD) -log $(BUILD)/5_3_eco_guides.log flow/eco_guides.tcl
-	INPUT=$(BUILD)/5_3_eco_guided.odb NETS="$(ECO_NETS)" OUTPUT=$@ $(OPENROAD) -log $(BUILD)/5_3_eco_route.log flow/eco_route.tcl
 
 # Second setup round on the ECO's routed layout. The ECO's setup session
 # estimates the nets that it changes from placement, and their routes
