@@ -68,6 +68,8 @@ Date        Commit    Stage reached           WNS (ns)     TNS (ns)  Hold      O
 2026-12-29  fcb69fd   release run, sign-off   -0.146       \-        +0.045    0           3 of 3    1.545      2026-12-29_release_1_2_mends.rst
 2026-12-29  a3e312b   setup round (copy)      +0.096       0.000     +0.018    \-          0         \-         2026-12-29_release_1_2_third.rst
 2026-12-29  a3e312b   release run, sign-off   +0.189       \-        +0.045    0           3 of 3    1.545      2026-12-29_release_1_2_third.rst
+2026-12-30  b6e61c1   global route            -0.788       -6.670    +0.040    0           \-        \-         2026-12-30_release_1_3_mends.rst
+2026-12-30  b6e61c1   ECO route, stopped      +0.154       0.000     +0.050    \-          372+      \-         2026-12-30_release_1_3_mends.rst
 ==========  ========  ======================  ===========  ========  ========  ==========  ========  =========  ====================================
 
 Area is the standard-cell area at that stage, without the ten SRAMs (0.779 mm2) and pads. The
@@ -171,3 +173,8 @@ The a3e312b rows are release 1.2's release run (stages up to the ECO with 3abe2b
 scripts, the same stage inputs) and, before it, the setup round on a copy of the same
 build: the round's row is the flow's extraction of its routed result (setup at slow in
 func, hold at fast in shift); the release run's is sign-off's.
+
+The b6e61c1 rows are a layout of the head's first RTL mends in a clean clone: global route
+with both corners loaded, and the ECO's route stopped at 372 to 536 violations (its
+setup from the flow's extraction after the detailed route, its hold after the ECO's hold
+sessions). No later stage ran.

@@ -20,6 +20,11 @@ SIGNOFF OPEN, as releases 1.0 and 1.1 did: 28 checks pass, setup +0.189 ns and h
 ns among them, and the routing top-layer item is open under its 'tool:' row. The start
 utilization (59.0%) and the port throughput target are not met (Status).
 
+Release 1.2 (a3e312b) is the last finished and signed-off layout. The head adds two RTL
+mends after it, for isochronous IN data at a host's first frame change after its SOF lock
+and for the selection order after an isochronous OUT group, which no layout holds: the
+layout of the first of them stopped in the ECO's route (Status).
+
 ## Releases
 
 Each release is built by `make signoff` from a clean checkout of its commit with an empty
@@ -31,6 +36,9 @@ command lines give them. `build/` may be a link to a folder elsewhere.
 | 1.0 | 15a4f13 | `git checkout 15a4f13 && make signoff CPUS=0-9 THREADS=10 OWN_CPUS=10-11` | SIGNOFF OPEN: routing top layer ('tool:' row) | runs/2026-12-26_twelfth_pass.rst |
 | 1.1 | 02bff19 | `git checkout 02bff19 && make signoff CPUS=0-9 THREADS=10 OWN_CPUS=10-12` | SIGNOFF OPEN: routing top layer ('tool:' row); 29 checks pass, every own check passes | runs/2026-12-26_release_1_1.rst |
 | 1.2 | a3e312b | `git checkout a3e312b && make gds CPUS=0-7 THREADS=8 && make signoff CPUS=0-11 THREADS=12 OWN_CPUS=12-14` | SIGNOFF OPEN: routing top layer ('tool:' row); 28 checks pass, every own check passes | runs/2026-12-29_release_1_2_third.rst |
+
+The commits after 2da6bef change the RTL and are not released: `make signoff` there builds
+the head's RTL under the sign-off name naxos_umb-1.3, which no run has finished.
 
 Release 1.2's stages up to the ECO ran at 3abe2b9 and the rest at a3e312b, in one clone
 (the stage inputs are the same at a3e312b, so its command line above rebuilds the run); the
@@ -173,24 +181,44 @@ Release 1.2 changes, against release 1.1:
   for mutant 24. The workload window closes at the first NAK to an endpoint that holds fewer
   than two stored packets, counted at the pins.
 
+Changes after release 1.2, which no signed-off layout holds (commits b6e61c1 to 8b6267f,
+runs/2026-12-30_release_1_3_mends.rst):
+
+- RTL: each host timer keeps a microframe count beside its frame number. The count equals
+  the number until the timer's first lock after a reset, and from then on advances by one
+  at every microframe start, set by no SOF. Stream intervals and periodic deadlines follow
+  it, so the number's correction at a host's first frame change after its SOF lock no
+  longer costs an isochronous IN stream a microframe of data.
+- RTL: the head that ends an isochronous OUT group's claim is selected only after the claim
+  has ended, against the other host's heads by the selection order.
+- Bench: the periodic run reads three isochronous IN streams across a host's first frame
+  change after its lock (first SOF at microframe 1915.2, and at 0.3 with the dock's count
+  ahead), and its case of the order after host B's group checks host A's packet ahead of
+  both interrupt OUT packets. Both fail on release 1.2's RTL.
+
 Open:
 
+- No layout holds the head's RTL. A layout of b6e61c1 (the two RTL mends before the count's
+  rule for the time before the lock) stopped in the ECO's route at 372 to 536 violations,
+  Metal4 shorts over the descriptor SRAMs: the ECO's hold sessions legalize shift-mode
+  hold delay cells across an SRAM from their loads in the channel between the two SRAMs,
+  where no site is free, and no legal route joins them. The legalization is not mended.
+  `make signoff` at the head builds under the sign-off name naxos_umb-1.3 and has not been
+  run.
 - Start utilization: the RTL (57,287 cells and 12,134 flops at synthesis) fills 59.0% of
   the fixed core at the floorplan, over the floorplan check's 56 +- 1.5% (in
   `signoff/pending`).
 - Throughput: not met. The bench's workload run (devices answering 3 to 6 usb_clk cycles
-  after each packet, its own seed) reads 90.1% at the lowest port, which sign-off's goal
-  passes, but the target asks for every window: at eight seeds on the RTL before the last
-  mends, 5 of 64 windows read under 90% (lowest 86.9%, downstream), and other seeds were
-  not run on the present RTL. The loss is the end of a microframe in which no further
-  transaction may start, which the specification's bound does not count.
+  after each packet) at twelve seeds read four windows of 96 under 90%, each at the
+  downstream port (lowest 89.3%, seed 2), on release 1.2's RTL. Seeds 2, 7 and 12 give the
+  same four on the head's RTL, where the other seeds were not run. In each, a 512-byte bulk OUT that the end-of-microframe guard refused left 748 to
+  774 usb_clk cycles idle before the SOF in a window of about 7,700. The guard covers the
+  worst case to EOF1 (USB 2.0 section 11.3) and stays; no mend inside it was found
+  (runs/2026-12-30_release_1_3_mends.rst, section 3). The bench's own seed reads 90.1% at lowest.
 - IN answer time: measured 10 to 11 usb_clk cycles for data and at most 9 for handshakes,
   but the stage table's worst case is 12.8 cycles for data and 10.7 for an IN NAK, inside
   ULPI's 14. A one-cycle context lookup would restore the specification's earlier 11.2
   and 9.1; it is not done.
-- The merger's claim ends in the cycle in which the claiming host's next periodic head is
-  selected, so that head goes ahead of the other host's earlier deadline. The periodic
-  run's case for the order after a group does not check that descriptor.
 - D6's mend leaves one window: a device that clears its toggles on the SETUP rather than on
   the status stage can meet the other host's transactions with the old toggle before the
   status stage.
@@ -232,7 +260,14 @@ for every endpoint of that address (USB 2.0 section 9.1.1.5). When a host's rese
 within about 4 cycles of the engine starting that host's downstream OUT, the token can go
 out without its data packet; the device's timeout ends it. flow/eco_setup.tcl keeps an
 option to open an incremental global route around its repair, which stops with RSZ-0074
-on the ECO's routed layout; the flow does not use it.
+on the ECO's routed layout; the flow does not use it. At the head, a stream started
+before its host's timer has first locked after a reset can still lose a microframe at the
+host's first frame change, because the count follows the frame number until the lock; the
+frame change case starts its streams after the lock, at one SOF phase (40 us after the
+downstream SOF), with first SOFs at microframes 2 and 3 only. The case of the order after
+host B's group rests on the merger's tie turn being host A's at that point, which the pins
+do not show; the same stimulus at a SOF phase of 65 us gives a tie that goes to host B by
+the turn on either RTL, so it tells the two RTLs apart only at 60 us.
 
 The kit characterizes its SRAMs for the fast corner at 1.32 V and -55 C, while the fast
 corner of the standard cells and pads is -40 C. Hold on paths that an SRAM launches is
