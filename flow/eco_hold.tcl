@@ -81,7 +81,10 @@ report_worst_slack -min -digits 3 > $reports/${tag}_before.txt
 report_worst_slack -max -digits 3 >> $reports/${tag}_before.txt
 report_tns -digits 3 >> $reports/${tag}_before.txt
 
-# New cells are legalized with the routed cells locked
+# New cells are legalized with the routed cells locked. A cell may move
+# far along its row but only ten rows up or down, so that one placed in
+# a full channel between SRAMs stays in it rather than going across an
+# SRAM, which no legal route crosses on the vertical layers.
 proc legalize_new_cells {} {
   global routed
   set locked {}
@@ -91,7 +94,7 @@ proc legalize_new_cells {} {
       lappend locked $inst
     }
   }
-  detailed_placement
+  detailed_placement -max_displacement {480 40}
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
