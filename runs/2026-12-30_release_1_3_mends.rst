@@ -173,9 +173,25 @@ run was stopped there.
 
 The cause is the legalization of hold delay cells across a macro in the ECO's hold
 sessions (flow/eco_hold.tcl), where the channel between the descriptor SRAMs has no free
-site near the loads. It is not mended. The payload bank channels are held at half the
-placement density by a soft blockage; the channel between the descriptor SRAMs has none,
-and a limit there, or a legalization that keeps a delay cell on its load's side of a
-macro, was not tried. Release 1.2's ECO legalized its cells up to 129.5 um
+site near the loads. Commit 7b1cf4b lets that legalization move a new cell at most 40 um
+(ten rows) up or down and 480 um along its row. The ECO of the same database, every session
+run again at 8 threads, then read:
+
+==============================  ========================  ========================
+Figure                          Without the limit         With the limit (7b1cf4b)
+==============================  ========================  ========================
+Largest move, shift fast        215.6 um                  309.6 um, along its row
+Hold after the ECO              +0.050 ns (shift, fast)   +0.050 ns (shift, fast)
+Setup after the ECO, slow       +0.154 ns                 +0.154 ns
+ECO's route                     stopped, 372 to 536       0 at the 3rd iteration,
+                                                          0 after the antenna round
+Antenna pin violations          \-                        0
+==============================  ========================  ========================
+
+The setup figure is the flow's extraction with the changed nets estimated from placement;
+the round after the ECO, the final stage, the GDS and sign-off were not run on it, because
+the RTL of b6e61c1 fails the mbist run (section 4). The payload bank channels are held at
+half the placement density by a soft blockage; the channel between the descriptor SRAMs
+has none, and a longer run of the full flow at the head has not been made. Release 1.2's ECO legalized its cells up to 129.5 um
 away and routed clean. Since section 4 changed the RTL after this layout, no layout holds
 the RTL of the head.

@@ -70,6 +70,7 @@ Date        Commit    Stage reached           WNS (ns)     TNS (ns)  Hold      O
 2026-12-29  a3e312b   release run, sign-off   +0.189       \-        +0.045    0           3 of 3    1.545      2026-12-29_release_1_2_third.rst
 2026-12-30  b6e61c1   global route            -0.788       -6.670    +0.040    0           \-        \-         2026-12-30_release_1_3_mends.rst
 2026-12-30  b6e61c1   ECO route, stopped      +0.154       0.000     +0.050    \-          372+      \-         2026-12-30_release_1_3_mends.rst
+2026-12-30  7b1cf4b   ECO, routed             +0.154       0.000     +0.050    \-          0         \-         2026-12-30_release_1_3_mends.rst
 ==========  ========  ======================  ===========  ========  ========  ==========  ========  =========  ====================================
 
 Area is the standard-cell area at that stage, without the ten SRAMs (0.779 mm2) and pads. The
@@ -177,4 +178,5 @@ func, hold at fast in shift); the release run's is sign-off's.
 The b6e61c1 rows are a layout of the head's first RTL mends in a clean clone: global route
 with both corners loaded, and the ECO's route stopped at 372 to 536 violations (its
 setup from the flow's extraction after the detailed route, its hold after the ECO's hold
-sessions). No later stage ran.
+sessions). No later stage ran. The 7b1cf4b row is the ECO of the same database again,
+with the hold sessions' legalization limited to 40 um up or down.

@@ -23,7 +23,8 @@ utilization (59.0%) and the port throughput target are not met (Status).
 Release 1.2 (a3e312b) is the last finished and signed-off layout. The head adds two RTL
 mends after it, for isochronous IN data at a host's first frame change after its SOF lock
 and for the selection order after an isochronous OUT group, which no layout holds: the
-layout of the first of them stopped in the ECO's route (Status).
+layout of the first of them stopped in the ECO's route, which a later flow change
+routes (Status).
 
 ## Releases
 
@@ -181,7 +182,7 @@ Release 1.2 changes, against release 1.1:
   for mutant 24. The workload window closes at the first NAK to an endpoint that holds fewer
   than two stored packets, counted at the pins.
 
-Changes after release 1.2, which no signed-off layout holds (commits b6e61c1 to 8b6267f,
+Changes after release 1.2, which no signed-off layout holds (commits b6e61c1 to 7b1cf4b,
 runs/2026-12-30_release_1_3_mends.rst):
 
 - RTL: each host timer keeps a microframe count beside its frame number. The count equals
@@ -195,16 +196,18 @@ runs/2026-12-30_release_1_3_mends.rst):
   change after its lock (first SOF at microframe 1915.2, and at 0.3 with the dock's count
   ahead), and its case of the order after host B's group checks host A's packet ahead of
   both interrupt OUT packets. Both fail on release 1.2's RTL.
+- Flow: the ECO's hold sessions legalize a new cell at most 40 um up or down and 480 um
+  along its row, so that a delay cell stays in the channel of its load.
 
 Open:
 
 - No layout holds the head's RTL. A layout of b6e61c1 (the two RTL mends before the count's
   rule for the time before the lock) stopped in the ECO's route at 372 to 536 violations,
-  Metal4 shorts over the descriptor SRAMs: the ECO's hold sessions legalize shift-mode
-  hold delay cells across an SRAM from their loads in the channel between the two SRAMs,
-  where no site is free, and no legal route joins them. The legalization is not mended.
-  `make signoff` at the head builds under the sign-off name naxos_umb-1.3 and has not been
-  run.
+  Metal4 shorts over the descriptor SRAMs: the ECO's hold sessions had legalized shift-mode
+  hold delay cells across an SRAM from their loads in the channel between the two SRAMs.
+  With the legalization held to 40 um up or down (7b1cf4b), the same database's ECO routed
+  with 0 violations, hold +0.050 ns; the stages after it were not run. `make signoff` at
+  the head builds under the sign-off name naxos_umb-1.3 and has not been run.
 - Start utilization: the RTL (57,287 cells and 12,134 flops at synthesis) fills 59.0% of
   the fixed core at the floorplan, over the floorplan check's 56 +- 1.5% (in
   `signoff/pending`).
