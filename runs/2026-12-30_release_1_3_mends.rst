@@ -195,3 +195,23 @@ half the placement density by a soft blockage; the channel between the descripto
 has none, and a longer run of the full flow at the head has not been made. Release 1.2's ECO legalized its cells up to 129.5 um
 away and routed clean. Since section 4 changed the RTL after this layout, no layout holds
 the RTL of the head.
+
+6. Landing check
+----------------
+
+``.ci/run`` on a clean clone of c66ac45 (``THREADS=12``, CPUs 0 to 11) ended with 16
+passed and 0 failed, the floorplan open for start utilization only (59.1% against 56 +-
+1.5%, listed in signoff/pending). Its function run:
+
+==============  ====================================================================
+Check           Result
+==============  ====================================================================
+bench           17 of 17, 239 s of simulation in all
+coverage        97.168% of lines, 95.297% of branches
+mutants         29 of 30 (1 proved equivalent), 18 of 20 in control logic
+==============  ====================================================================
+
+Survivors 94 and 105 are release 1.2's. Survivor 1 is new: host B's ``claim_taken``
+inverted in ``claim_end``. With it the claim outlasts its group by the 15-cycle wait, since
+the head that ends it is masked meanwhile, or ends at a head that is not an isochronous OUT
+before any of the group was taken. No bench case sees either.
