@@ -315,3 +315,154 @@
     wait_stream(0, 1, 100us);
     for (int endpoint = 1; endpoint <= 3; endpoint++) wait_stream(1, endpoint, 100us);
   endtask
+
+  // ------------------------------------------------------------------
+  // Host B's group behind its own interrupt OUT head
+  // ------------------------------------------------------------------
+
+  // The group must be released within 90 ns before the merger starts M + 1. Released
+  // earlier, its claim ends while the interrupt OUT head waits, because a head that is
+  // not an isochronous OUT keeps a claim for 15 core cycles only. The lead puts the
+  // release about 40 ns before that start.
+  localparam realtime HEAD_CLOSE_LEAD = 1.78us;
+
+  // Host SOFs 60 us after the downstream SOF, so two host microframes meet downstream
+  // microframe M. Host A sends a 64-byte isochronous OUT packet to each of three endpoints
+  // in both, and host B an interrupt OUT packet in both. The second packets wait for
+  // M + 1, since their endpoints have had their transaction in M, and host B's stands at
+  // the head of its periodic ring. Late in M host B sends a group of two 76-byte packets
+  // behind it, and the group is released just before M + 1. In M + 1 host B's head then
+  // takes the free FIFO entries until its group is in the FIFO, ahead of host A's
+  // packets, so that the group goes downstream as MDATA then DATA1, back to back.
+  task automatic group_behind_interrupt_head_b();
+    string   where = "host B's isochronous OUT group behind its interrupt OUT head";
+    bit      taken[5];
+    bit      watching = 1'b1;
+    bit      short_before = device.short_microframes;
+    int      addresses[$];
+    byte     pids[$];
+    longint  microframes[$];
+    longint  first_microframe;
+    realtime start;
+    string   seen = "";
+    int      first = -1;
+    longint  sofs;
+    step = "Host B's isochronous OUT group behind its interrupt OUT head";
+    watchdog_limit = $realtime + 3ms;
+
+    // Both hosts reset and locked again at the phase
+    sofs = device.sof_count;
+    while (device.sof_count == sofs) @(posedge usb_clk);
+    host_a.start_sof(host_a.frame + 11'd1, 3'd0, 0.0, CLAIM_PHASE);
+    host_b.start_sof(host_b.frame + 11'd1, 3'd0, 0.0, CLAIM_PHASE);
+    for (int host = 0; host < 2; host++) begin
+      host_reset(host, 1'b0, where);
+      new_session(host);
+      forget_contexts(host, 0, 15);
+    end
+    wait_locked();
+
+    for (int endpoint = 2; endpoint <= 4; endpoint++)
+      admit_context(0, endpoint, TYPE_ISOCHRONOUS, 1'b0, endpoint, CLAIM_DEVICE_A, endpoint, 64, 0, 1, where, taken[endpoint - 2]);
+    admit_context(1, 4, TYPE_ISOCHRONOUS, 1'b0, 4, CLAIM_DEVICE_B + 3, 1, 76, 0, 2, where, taken[3]);
+    admit_context(1, 5, TYPE_INTERRUPT, 1'b0, 5, CLAIM_DEVICE_B + 4, 1, 64, 0, 1, where, taken[4]);
+    check(taken[0] && taken[1] && taken[2] && taken[3] && taken[4],
+          $sformatf("%s: contexts refused (host A isochronous OUT %0d %0d %0d, host B isochronous OUT %0d, interrupt OUT %0d taken), all five expected",
+                    where, taken[0], taken[1], taken[2], taken[3], taken[4]));
+
+    // The packets carried into M + 1 leave a periodic backlog, which shortens a
+    // downstream microframe up to the third SOF after
+    device.short_microframes = 1'b1;
+    sofs = device.sof_count;
+    while (device.sof_count == sofs) @(posedge usb_clk);
+    start = $realtime;
+    first_microframe = device.microframe_index;
+    fork
+      begin
+        fork
+          // Host A
+          for (int round = 0; round < 2; round++) begin
+            #(5us + round * 60us - ($realtime - start));
+            for (int endpoint = 2; endpoint <= 4; endpoint++) begin
+              byte unsigned payload[$];
+              make_payload(0, endpoint, sequence_out[0][endpoint], 64, payload);
+              sequence_out[0][endpoint]++;
+              expected_out(0, endpoint, payload);
+              host_iso_out(0, endpoint, payload);
+            end
+          end
+
+          // Host B
+          begin
+            for (int round = 0; round < 2; round++) begin
+              byte unsigned payload[$];
+              int           result;
+              #(5us + round * 60us - ($realtime - start));
+              make_payload(1, 5, sequence_out[1][5], 64, payload);
+              host_bulk_out(1, 5, payload, result);
+              check(result == RESULT_ACK,
+                    $sformatf("%s: host B interrupt OUT %0d answered %s, ACK expected", where, round, result_name(result)));
+              if (result == RESULT_ACK) begin
+                expected_out(1, 5, payload);
+                sequence_out[1][5]++;
+              end
+            end
+            for (int k = 0; k < 2; k++) begin
+              host_request item = new;
+              #((k ? 125us - HEAD_CLOSE_LEAD : 100us) - ($realtime - start));
+              item.kind = REQUEST_ISO_OUT;
+              item.endpoint = 4;
+              item.pid = k ? PID_DATA1 : PID_MDATA;
+              make_payload(1, 4, sequence_out[1][4], 76, item.payload);
+              sequence_out[1][4]++;
+              expected_out(1, 4, item.payload);
+              host_run(1, item);
+            end
+          end
+        join
+        repeat (3) @(device.sof_count);
+        watching = 1'b0;
+      end
+
+      // OUT tokens of the case's devices, with the group's data PIDs
+      begin
+        longint tokens = device.tokens;
+        longint deliveries = device.out_deliveries;
+        while (watching) begin
+          @(posedge ulpi_d_clk);
+          if (device.tokens != tokens) begin
+            tokens = device.tokens;
+            if (device.last_token_pid == PID_OUT
+                && device.last_token_address inside {CLAIM_DEVICE_A, CLAIM_DEVICE_B + 3, CLAIM_DEVICE_B + 4}) begin
+              addresses.push_back(device.last_token_address);
+              microframes.push_back(device.microframe_index - first_microframe);
+              pids.push_back(0);
+            end
+          end
+          if (device.out_deliveries != deliveries) begin
+            deliveries = device.out_deliveries;
+            if (addresses.size() != 0 && addresses[$] == CLAIM_DEVICE_B + 3) pids[pids.size() - 1] = device.last_out_pid;
+          end
+        end
+      end
+    join
+
+    foreach (addresses[i]) begin
+      string gap = (i == 0) ? "" : (microframes[i] != microframes[i - 1]) ? " | " : " ";
+      string pid = (addresses[i] == CLAIM_DEVICE_B + 3) ? $sformatf("/%1h", pids[i]) : "";
+      seen = $sformatf("%s%s%0d%s", seen, gap, addresses[i], pid);
+      if (first < 0 && addresses[i] == CLAIM_DEVICE_B + 3) first = i;
+    end
+    $display("%s: OUT tokens by downstream microframe from M %s", where, seen);
+
+    // Host B's three packets open M + 1
+    check(first == 5 && addresses.size() == 10 && microframes[3] == 0 && addresses[4] == CLAIM_DEVICE_B + 4 && addresses[6] == CLAIM_DEVICE_B + 3
+          && microframes[4] == 1 && microframes[6] == 1 && pids[5] == PID_MDATA && pids[6] == PID_DATA1,
+          $sformatf("%s: OUT tokens by downstream microframe from M %s (device %0d host A, %0d host B's group with its data PID, %0d host B's interrupt OUT); M + 1 must open with host B's interrupt OUT and then its group as MDATA and DATA1, ahead of host A's three packets, which are due before the interrupt OUT packet, because the host whose group is released takes every free FIFO entry with its periodic head until the group is in the FIFO, and no other head is selected meanwhile (specification, Selection order)",
+                    where, seen, CLAIM_DEVICE_A, CLAIM_DEVICE_B + 3, CLAIM_DEVICE_B + 4));
+
+    wait_drained(300us, where);
+    for (int endpoint = 2; endpoint <= 4; endpoint++) wait_stream(0, endpoint, 100us);
+    for (int endpoint = 4; endpoint <= 5; endpoint++) wait_stream(1, endpoint, 100us);
+    device.short_microframes = short_before;
+  endtask

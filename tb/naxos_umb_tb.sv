@@ -2431,6 +2431,7 @@ module naxos_umb_tb;
     periodic_store_cases();
     out_beside_full_reserve();
     order_after_group_b();
+    group_behind_interrupt_head_b();
     frame_change_cases();
   endtask
 
