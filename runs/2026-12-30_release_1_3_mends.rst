@@ -214,4 +214,20 @@ mutants         29 of 30 (1 proved equivalent), 18 of 20 in control logic
 Survivors 94 and 105 are release 1.2's. Survivor 1 is new: host B's ``claim_taken``
 inverted in ``claim_end``. With it the claim outlasts its group by the 15-cycle wait, since
 the head that ends it is masked meanwhile, or ends at a head that is not an isochronous OUT
-before any of the group was taken. No bench case sees either.
+before any of the group was taken. No bench case saw either.
+
+Commit 60db15d adds a case to the periodic run for the second: host B's interrupt OUT
+stands at the head of its ring when its group of two 76-byte packets is released, and
+host A has three isochronous OUT packets due earlier. The next downstream microframe must
+open with host B's interrupt OUT and its group as MDATA and DATA1. On the head's RTL the
+tokens read ``58 38 38 38 | 58 57/f 57/b 38 38 38`` (38 host A, 57 host B's group, 58
+host B's interrupt OUT); with the mutant the run stops on ``58 38 38 38 | 38 58 38 57/f
+57/b 38``. The case adds 1.35 ms of simulated time. It passes only while the group's
+closing packet is stored 8 to 61 ns before the merger starts the next microframe (swept
+leads of 1.74 to 1.80 us); at 1.70 and 1.83 us the head's RTL lets host A's packets in
+between, because the claim's 15-cycle wait also runs while host B's non-isochronous head
+waits. That interleaving breaks the selection order's claim and is not mended.
+
+``.ci/run`` on a clean clone of 60db15d (``THREADS=7``, CPUs 8 to 14) caught 30 of 30
+mutants and 18 of 20 in control logic (survivors 94 and 105), with bench 17 of 17 and the
+same coverage.

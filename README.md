@@ -263,12 +263,19 @@ for every endpoint of that address (USB 2.0 section 9.1.1.5). When a host's rese
 within about 4 cycles of the engine starting that host's downstream OUT, the token can go
 out without its data packet; the device's timeout ends it. flow/eco_setup.tcl keeps an
 option to open an incremental global route around its repair, which stops with RSZ-0074
-on the ECO's routed layout; the flow does not use it. At the head (c66ac45), the landing
-check's function run caught 29 of 30 mutants (1 more proved equivalent) and 18 of 20 in
-control logic, with 97.168% of lines and 95.297% of branches covered. Its new survivor 1
-inverts host B's `claim_taken` in the merger's claim end: the claim then outlasts its group
+on the ECO's routed layout; the flow does not use it. At the head (60db15d), the landing
+check's function run caught 30 of 30 mutants (1 more proved equivalent) and 18 of 20 in
+control logic (survivors 94 and 105), with 97.168% of lines and 95.297% of branches
+covered. At c66ac45 it had caught 29 of 30: survivor 1 inverts host B's `claim_taken` in the merger's claim end: the claim then outlasts its group
 by the 15-cycle wait, or ends at a head that is not an isochronous OUT before any of the
-group was taken, and no bench case sees either. At the head, a stream started
+group was taken. Commit 60db15d adds a case for the second (a group released behind host
+B's own interrupt OUT head), which fails with that mutant; it passes only while the group's
+closing packet is stored within a window of about 90 ns before the merger starts the next
+downstream microframe (its fixed lead of 1.78 us leaves about 40 ns each side), and the
+first effect, 16 idle core cycles, shows at no pin. Outside that window the RTL lets the
+other host's packets in between such a group's (the claim's 15-cycle wait also counts
+while the non-isochronous head waits at the release), which the selection order does not
+allow; it is not mended. At the head, a stream started
 before its host's timer has first locked after a reset can still lose a microframe at the
 host's first frame change, because the count follows the frame number until the lock; the
 frame change case starts its streams after the lock, at one SOF phase (40 us after the
