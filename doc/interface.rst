@@ -171,7 +171,7 @@ Address  Name                  Access       Reset        Function
 0x03     ``IRQ_STATUS``        R/W1C        0x00000000   interrupt events
 0x04     ``IRQ_ENABLE``        RW           0x00000000   ``irq`` = OR of (``IRQ_STATUS`` and ``IRQ_ENABLE``)
 0x05     ``MBIST_RESULT``      R            0x00000000   fail bit per SRAM
-0x06     ``REVISION``          R            0x00000020   mask set revision (from release 1.1)
+0x06     ``REVISION``          R            0x00000030   mask set revision (from release 1.1)
 0x08     ``CONTEXT_SELECT``    RW           0x00000000   context, host and word for ``CONTEXT_DATA``
 0x09     ``CONTEXT_DATA``      RW           0x00000008   selected context word
 0x0A     ``PAYLOAD_ADDRESS``   RW           0x00000000   payload word address and host
@@ -284,8 +284,8 @@ does. Writes are ignored.
 =====  ==========================  ==============================================================
 Bits   Field                       Function
 =====  ==========================  ==============================================================
-3:0    metal revision              0 in release 1.2, counted up by each metal-only revision
-7:4    base layer revision         2 in release 1.2, counted up by each new base layer set
+3:0    metal revision              0 in release 1.3, counted up by each metal-only revision
+7:4    base layer revision         3 in release 1.3, counted up by each new base layer set
 31:8   reserved                    read 0
 =====  ==========================  ==============================================================
 

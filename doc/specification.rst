@@ -1158,7 +1158,8 @@ pair and cannot see their values, so the read multiplexer keeps a gate for each 
 later metal-only revision can move a bit's wire to the other cell of its pair. The
 placement stage puts the two cells of each pair two sites apart in one row, at the free gap
 nearest the bit's load. Release 1.1 reads 0x10 (base layer revision 1, metal revision 0),
-and release 1.2 reads 0x20 (base layer revision 2, metal revision 0).
+release 1.2 reads 0x20 (base layer revision 2, metal revision 0) and release 1.3 reads
+0x30 (base layer revision 3, metal revision 0).
 
 Spare cells
 -----------

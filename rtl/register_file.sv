@@ -108,8 +108,8 @@ module register_file
 
   localparam logic [31:0] DEVICE_ID = 32'h4E58_4D42;
 
-  // Base layer revision 2, metal revision 0
-  localparam logic [7:0] REVISION_CODE = 8'h20;
+  // Base layer revision 3, metal revision 0
+  localparam logic [7:0] REVISION_CODE = 8'h30;
 
   localparam int IRQ_BITS = 9;
 

@@ -36,7 +36,7 @@ module naxos_umb_tb;
   localparam logic [31:0] ID_VALUE = 32'h4E584D42;
 
   // Base layer revision 2, metal revision 0
-  localparam logic [31:0] REVISION_VALUE = 32'h0000_0020;
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0030;
 
   localparam logic [31:0] CONTROL_RESET_A    = 32'h01;
   localparam logic [31:0] CONTROL_RESET_B    = 32'h02;
