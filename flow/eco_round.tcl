@@ -208,6 +208,8 @@ close $sized_report
 # ------------------------------------------------------------------
 # Legalization
 # ------------------------------------------------------------------
+# A sized cell may move far along its row but only ten rows up or down,
+# as in the ECO's sessions, so that it stays on its side of an SRAM.
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -217,7 +219,7 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
-detailed_placement
+detailed_placement -max_displacement {480 40}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

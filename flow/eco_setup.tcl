@@ -266,7 +266,12 @@ foreach name [limit_violators] {
 puts $sized_report "$sized drivers sized up"
 close $sized_report
 
-# Resized and new cells are legalized, every other cell stays locked
+# Resized and new cells are legalized, every other cell stays locked. As
+# in the hold sessions, a cell may move far along its row but only ten
+# rows up or down: an SRAM output buffer placed beside a pin that faces
+# the full channel between the descriptor SRAMs otherwise goes across
+# the SRAM, and its net to the loads in the channel has no legal route
+# there on the vertical layers.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -275,7 +280,7 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
-detailed_placement
+detailed_placement -max_displacement {480 40}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
