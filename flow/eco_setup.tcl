@@ -157,6 +157,10 @@ foreach inst [$block getInsts] {
     }
     [$buffer findITerm A] connect $old
     [$buffer findITerm X] connect $new
+    # The output's routed guides lead to its former loads, not to the
+    # buffer. Without them the ECO's route guides the net over the
+    # bounding box of the pin and the buffer, as it does a new net.
+    $old clearGuides
     # Beside the pin, on the macro's edge that carries it: the bottom edge
     # of an upright macro, the top edge of a mirrored one
     set box   [$iterm getBBox]
