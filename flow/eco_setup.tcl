@@ -106,15 +106,6 @@ if {[remove_buffer_chains 4] > 0} {
 # placement repair had put about 250 um from the SRAM. Each SRAM output
 # whose extracted load is over 90% of its limit gets a buf_4 beside its
 # pin, which takes over the routed net and its loads.
-#
-# The channel between the descriptor SRAMs, which both face with their
-# pins, has no free site within 100 um of their outputs once the hold
-# delay cells are in: legalized there, a buffer went 180 to 335 um along
-# the row and its input net read up to 85 fF at sign-off. So the buffer
-# takes the place of the hold delay cell nearest to the pin's spot on
-# the pin's side of the SRAM, and the legalization below moves that
-# delay cell to a free site. A delay cell that moves lengthens its own
-# nets, which adds delay on a path that needed more.
 
 proc output_limits {lib} {
   set file [open $lib]
@@ -139,44 +130,6 @@ foreach lib [corner_libs slow] {
 }
 set output_buffer [[ord::get_db] findMaster sg13g2_buf_4]
 set output_buffers 0
-set delay_cells {}
-foreach cell [$block getInsts] {
-  if {[string match sg13g2_dlygate4sd* [[$cell getMaster] getName]] && [$cell isPlaced] && ![$cell isFixed]
-      && [[$cell getMaster] getWidth] >= [$output_buffer getWidth]} {
-    set in_cone 0
-    foreach iterm [$cell getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [dict exists $cone nets [$net getName]]} {
-        set in_cone 1
-      }
-    }
-    if {!$in_cone} {
-      lappend delay_cells $cell
-    }
-  }
-}
-set displaced {}
-# The delay cell nearest to (x, y), wholly below the macro's box (side
-# bottom) or above it (side top), that no other buffer has taken, at
-# most 150 um away. The ULPI input cone's delay cells stay.
-set delay_cell_reach [expr {150 * [$block getDbUnitsPerMicron]}]
-proc nearest_delay_cell {x y side outer} {
-  global delay_cells displaced delay_cell_reach
-  set best NULL
-  set best_distance inf
-  foreach cell $delay_cells {
-    if {[dict exists $displaced [$cell getName]]} continue
-    set box [$cell getBBox]
-    if {$side eq "bottom" && [$box yMax] > [$outer yMin]} continue
-    if {$side eq "top" && [$box yMin] < [$outer yMax]} continue
-    set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
-    if {$distance < $best_distance && $distance <= $delay_cell_reach} {
-      set best_distance $distance
-      set best $cell
-    }
-  }
-  return $best
-}
 set cap_report [open $reports/${tag}_sram_outputs.txt w]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -216,28 +169,14 @@ foreach inst [$block getInsts] {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     if {[$box yMin] + [$box yMax] > [$outer yMin] + [$outer yMax]} {
       set y [expr {[$outer yMax] + $gap}]
-      set side top
     } else {
       set y [expr {[$outer yMin] - $gap - [$output_buffer getHeight]}]
-      set side bottom
     }
-    set cell [nearest_delay_cell $x $y $side $outer]
-    if {$cell eq "NULL"} {
-      error "setup ECO: no hold delay cell on the $side side of [$inst getName] for [$buffer getName]"
-    }
-    dict set displaced [$cell getName] 1
-    lassign [$cell getLocation] cell_x cell_y
-    $buffer setOrient [$cell getOrient]
-    $buffer setLocation $cell_x $cell_y
-    # Fixed while the displaced delay cell is legalized, placed after
-    $buffer setPlacementStatus FIRM
-    $cell setPlacementStatus PLACED
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
     incr output_buffers
-    set dbu [$block getDbUnitsPerMicron]
-    puts $cap_report [format "%s/%s: %.1f fF against %.1f fF, buf_4 %s at (%.2f, %.2f) um, %.1f um from the spot beside the pin, in place of %s" \
-      [$inst getName] [[$iterm getMTerm] getName] [expr {1e3 * $load}] [expr {1e3 * $limit}] [$buffer getName] \
-      [expr {double($cell_x) / $dbu}] [expr {double($cell_y) / $dbu}] \
-      [expr {double(abs($cell_x - $x) + abs($cell_y - $y)) / $dbu}] [$cell getName]]
+    puts $cap_report [format "%s/%s: %.1f fF against %.1f fF, buf_4 %s" [$inst getName] \
+      [[$iterm getMTerm] getName] [expr {1e3 * $load}] [expr {1e3 * $limit}] [$buffer getName]]
   }
 }
 puts $cap_report "$output_buffers SRAM outputs buffered"
@@ -342,27 +281,12 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $cells_before $name] || [$inst isFixed]} continue
   if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
-  if {[dict exists $displaced $name]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
 detailed_placement -max_displacement {480 40}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
-}
-foreach inst [$block getInsts] {
-  if {[string match sram_output_buffer_* [$inst getName]]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-# A displaced delay cell's routed guides lead to its former place
-foreach name [dict keys $displaced] {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      $net clearGuides
-    }
-  }
 }
 check_placement
 if {$incremental} {
