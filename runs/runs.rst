@@ -71,6 +71,12 @@ Date        Commit    Stage reached           WNS (ns)     TNS (ns)  Hold      O
 2026-12-30  b6e61c1   global route            -0.788       -6.670    +0.040    0           \-        \-         2026-12-30_release_1_3_mends.rst
 2026-12-30  b6e61c1   ECO route, stopped      +0.154       0.000     +0.050    \-          372+      \-         2026-12-30_release_1_3_mends.rst
 2026-12-30  7b1cf4b   ECO, routed             +0.154       0.000     +0.050    \-          0         \-         2026-12-30_release_1_3_mends.rst
+2026-12-30  1ade9d4   global route            -1.073       -6.432    +0.015    0           \-        1.535      2026-12-30_release_1_3.rst
+2026-12-30  1ade9d4   ECO route, stopped      +0.015       0.000     +0.050    \-          637       \-         2026-12-30_release_1_3.rst
+2026-12-30  cb644c1   ECO route, stopped      +0.015       0.000     +0.050    \-          1         \-         2026-12-30_release_1_3.rst
+2026-12-30  6f31ba6   sign-off, stopped       +0.150       \-        +0.032    0           \-        \-         2026-12-30_release_1_3.rst
+2026-12-30  c5ccbf2   ECO route, stopped      +0.015       0.000     +0.050    \-          28        \-         2026-12-30_release_1_3.rst
+2026-12-30  e69cd52   sign-off, fails         +0.150       \-        +0.032    0           \-         1.543      2026-12-30_release_1_3.rst
 ==========  ========  ======================  ===========  ========  ========  ==========  ========  =========  ====================================
 
 Area is the standard-cell area at that stage, without the ten SRAMs (0.779 mm2) and pads. The
@@ -180,3 +186,14 @@ with both corners loaded, and the ECO's route stopped at 372 to 536 violations (
 setup from the flow's extraction after the detailed route, its hold after the ECO's hold
 sessions). No later stage ran. The 7b1cf4b row is the ECO of the same database again,
 with the hold sessions' legalization limited to 40 um up or down.
+
+The 1ade9d4 to 6f31ba6 rows are release 1.3's build in one checkout with an empty build
+folder: the global route with both corners loaded; the ECO's route stopped at its 12th
+iteration with the setup session's legalization unlimited, and with it limited (cb644c1)
+still had one Metal5 short when stopped at its 60th iteration (setup from the setup session's estimate,
+hold after the hold sessions); sign-off of the layout of aa77822 (the same stage inputs as
+6f31ba6), stopped after its electrical check failed on 8 descriptor SRAM outputs over
+their capacitance limit (setup and hold from sign-off's timing). The e69cd52 row is the
+sign-off of the same layout at the head's flow (e69cd52 reverts c5ccbf2, whose ECO route was
+stopped at 28 violations), failing on the same SRAM outputs, with its DRC not ended when the row was written; area the final standard-cell
+area from the physical report.

@@ -20,11 +20,12 @@ SIGNOFF OPEN, as releases 1.0 and 1.1 did: 28 checks pass, setup +0.189 ns and h
 ns among them, and the routing top-layer item is open under its 'tool:' row. The start
 utilization (59.0%) and the port throughput target are not met (Status).
 
-Release 1.2 (a3e312b) is the last finished and signed-off layout. The head adds two RTL
-mends after it, for isochronous IN data at a host's first frame change after its SOF lock
-and for the selection order after an isochronous OUT group, which no layout holds: the
-layout of the first of them stopped in the ECO's route, which a later flow change
-routes (Status).
+Release 1.2 (a3e312b) is the last signed-off layout. The head adds two RTL mends after it,
+for isochronous IN data at a host's first frame change after its SOF lock and for the
+selection order after an isochronous OUT group, and `REVISION` 0x30, which no signed-off
+layout holds. The head's layout (built at e69cd52's stage content) is finished to the
+filled GDS, and sign-off fails it on 8 descriptor SRAM outputs over their capacitance
+limit (Status).
 
 ## Releases
 
@@ -39,7 +40,9 @@ command lines give them. `build/` may be a link to a folder elsewhere.
 | 1.2 | a3e312b | `git checkout a3e312b && make gds CPUS=0-7 THREADS=8 && make signoff CPUS=0-11 THREADS=12 OWN_CPUS=12-14` | SIGNOFF OPEN: routing top layer ('tool:' row); 28 checks pass, every own check passes | runs/2026-12-29_release_1_2_third.rst |
 
 The commits after 2da6bef change the RTL and are not released: `make signoff` there builds
-the head's RTL under the sign-off name naxos_umb-1.3, which no run has finished.
+the head's RTL under the sign-off name naxos_umb-1.3. Its run on the layout
+of e69cd52's stage content failed its electrical check; its DRC had not ended when the
+record was written (runs/2026-12-30_release_1_3.rst).
 
 Release 1.2's stages up to the ECO ran at 3abe2b9 and the rest at a3e312b, in one clone
 (the stage inputs are the same at a3e312b, so its command line above rebuilds the run); the
@@ -182,8 +185,8 @@ Release 1.2 changes, against release 1.1:
   for mutant 24. The workload window closes at the first NAK to an endpoint that holds fewer
   than two stored packets, counted at the pins.
 
-Changes after release 1.2, which no signed-off layout holds (commits b6e61c1 to 7b1cf4b,
-runs/2026-12-30_release_1_3_mends.rst):
+Changes after release 1.2, which no signed-off layout holds (commits b6e61c1 to e69cd52,
+runs/2026-12-30_release_1_3_mends.rst and runs/2026-12-30_release_1_3.rst):
 
 - RTL: each host timer keeps a microframe count beside its frame number. The count equals
   the number until the timer's first lock after a reset, and from then on advances by one
@@ -196,28 +199,37 @@ runs/2026-12-30_release_1_3_mends.rst):
   change after its lock (first SOF at microframe 1915.2, and at 0.3 with the dock's count
   ahead), and its case of the order after host B's group checks host A's packet ahead of
   both interrupt OUT packets. Both fail on release 1.2's RTL.
-- Flow: the ECO's hold sessions legalize a new cell at most 40 um up or down and 480 um
-  along its row, so that a delay cell stays in the channel of its load.
+- Flow: the ECO's hold sessions, its setup session and the setup round legalize a new or
+  sized cell at most 40 um up or down and 480 um along its row, so that a cell stays on its
+  side of an SRAM; an SRAM output that the setup session buffers loses its routed guides,
+  so that the ECO's route guides it over the pin and the buffer.
+- `REVISION` reads 0x00000030 (base layer 3).
 
 Open:
 
-- No layout holds the head's RTL. A layout of b6e61c1 (the two RTL mends before the count's
-  rule for the time before the lock) stopped in the ECO's route at 372 to 536 violations,
-  Metal4 shorts over the descriptor SRAMs: the ECO's hold sessions had legalized shift-mode
-  hold delay cells across an SRAM from their loads in the channel between the two SRAMs.
-  With the legalization held to 40 um up or down (7b1cf4b), the same database's ECO routed
-  with 0 violations, hold +0.050 ns; the stages after it were not run. `make signoff` at
-  the head builds under the sign-off name naxos_umb-1.3 and has not been run.
-- Start utilization: the RTL (57,287 cells and 12,134 flops at synthesis) fills 59.0% of
-  the fixed core at the floorplan, over the floorplan check's 56 +- 1.5% (in
+- No signed-off layout holds the head's RTL. The head's layout routes clean, with setup
+  +0.150 ns and hold +0.032 ns at sign-off, but sign-off's electrical check fails it: 8
+  descriptor SRAM outputs drive more than their 64 fF limit at slow (up to 85.32 fF,
+  `A_DOUT[15]` of SRAM A). The ECO's setup session buffers each such output, but the
+  channel between the two descriptor SRAMs, which both face with their pins, has no free
+  site near them once the hold delay cells are in, so the buffers are legalized 180 to
+  335 um along the row. A trial that put each buffer in the place of the nearest hold
+  delay cell (c5ccbf2, reverted in e69cd52) left the ECO's route at 28 violations. Room
+  beside these pins has to come from placement or the hold stages, which means a new
+  layout; it is not done. Release 1.3 is therefore not made, and the sign-off name
+  naxos_umb-1.3 is kept for it. The layout's picture is runs/routed_head.png.
+- Start utilization: the head's RTL (57,450 cells and 12,154 flops at synthesis) fills
+  59.1% of the fixed core at the floorplan, over the floorplan check's 56 +- 1.5% (in
   `signoff/pending`).
 - Throughput: not met. The bench's workload run (devices answering 3 to 6 usb_clk cycles
-  after each packet) at twelve seeds read four windows of 96 under 90%, each at the
-  downstream port (lowest 89.3%, seed 2), on release 1.2's RTL. Seeds 2, 7 and 12 give the
-  same four on the head's RTL, where the other seeds were not run. In each, a 512-byte bulk OUT that the end-of-microframe guard refused left 748 to
-  774 usb_clk cycles idle before the SOF in a window of about 7,700. The guard covers the
-  worst case to EOF1 (USB 2.0 section 11.3) and stays; no mend inside it was found
-  (runs/2026-12-30_release_1_3_mends.rst, section 3). The bench's own seed reads 90.1% at lowest.
+  after each packet) at twelve seeds on the head's RTL stops at a window under 90% in four
+  runs, each at the downstream port (89.3% at seeds 2 and 4, 89.7% at seeds 7 and 12); the
+  other eight pass all eight windows, lowest 90.1%. Release 1.2's RTL reads the same
+  windows. In each, a 512-byte bulk OUT that the end-of-microframe guard refused left 748
+  to 774 usb_clk cycles idle before the SOF in a window of about 7,700. The guard covers
+  the worst case to EOF1 (USB 2.0 section 11.3) and stays; no mend inside it was found
+  (runs/2026-12-30_release_1_3_mends.rst, section 3). The bench's own seed reads 90.1% at
+  lowest.
 - IN answer time: measured 10 to 11 usb_clk cycles for data and at most 9 for handshakes,
   but the stage table's worst case is 12.8 cycles for data and 10.7 for an IN NAK, inside
   ULPI's 14. A one-cycle context lookup would restore the specification's earlier 11.2
@@ -263,20 +275,17 @@ for every endpoint of that address (USB 2.0 section 9.1.1.5). When a host's rese
 within about 4 cycles of the engine starting that host's downstream OUT, the token can go
 out without its data packet; the device's timeout ends it. flow/eco_setup.tcl keeps an
 option to open an incremental global route around its repair, which stops with RSZ-0074
-on the ECO's routed layout; the flow does not use it. At the head (60db15d), the landing
+on the ECO's routed layout; the flow does not use it. At the head (1ade9d4), the landing
 check's function run caught 30 of 30 mutants (1 more proved equivalent) and 18 of 20 in
 control logic (survivors 94 and 105), with 97.168% of lines and 95.297% of branches
-covered. At c66ac45 it had caught 29 of 30: survivor 1 inverts host B's `claim_taken` in the merger's claim end: the claim then outlasts its group
-by the 15-cycle wait, or ends at a head that is not an isochronous OUT before any of the
-group was taken. Commit 60db15d adds a case for the second (a group released behind host
-B's own interrupt OUT head), which fails with that mutant; it passes only while the group's
-closing packet is stored within a window of about 90 ns before the merger starts the next
-downstream microframe (its fixed lead of 1.78 us leaves about 40 ns each side), and the
-first effect, 16 idle core cycles, shows at no pin. Outside that window the RTL lets the
+covered. The periodic run's case of a group released behind host B's own interrupt OUT
+head passes only while the group's closing packet is stored within a window of about 90
+ns before the merger starts the next downstream microframe (its fixed lead of 1.78 us
+leaves about 40 ns each side); the mutant that it catches (host B's `claim_taken` inverted
+in the claim's end) costs 16 idle core cycles there, which show at no pin. Outside that window the RTL lets the
 other host's packets in between such a group's (the claim's 15-cycle wait also counts
 while the non-isochronous head waits at the release), which the selection order does not
-allow; it is not mended. At the head, a stream started
-before its host's timer has first locked after a reset can still lose a microframe at the
+allow; it is not mended. At the head, a stream started before its host's timer has first locked after a reset can still lose a microframe at the
 host's first frame change, because the count follows the frame number until the lock; the
 frame change case starts its streams after the lock, at one SOF phase (40 us after the
 downstream SOF), with first SOFs at microframes 2 and 3 only. The case of the order after
